@@ -372,11 +372,19 @@ The following rules give the outcome at the edges of each reset.
   first edges when the clock returns, and the partial record that was held
   when the clock stopped is dropped.
 - After release of any reset the first record is taken only after three
-  frame-low beats (section 2.1).
+  frame-low beats (section 2.1). The receiver's frame history counts as all
+  ones until the fourth lclkN edge after release of linkN_rst_n, and until
+  the second after release of core_rst_n, so the first record's beat 0 must
+  come at least seven beats after release of linkN_rst_n and at least five
+  after release of core_rst_n. linkN_pause stays asserted until then.
 - An access whose acknowledge the core raised before core_rst_n fell and that
   the port had already seen completes at the port with the read data that the
   core had captured. If the port had not seen the acknowledge, the access is
   performed again after release, on the registers' reset values.
+- A core_rst_n that falls while cfg_ack is 1 can make the core perform the
+  same access once more after release, with the same address and data. No
+  register has a read side effect and the reset has cleared what the first
+  write did, so the outcome is that of one access after the reset.
 - A request raised in the first reg_clk cycle after reg_rst_n is released, or
   in the first core_clk cycle after core_rst_n is released, is performed
   normally.

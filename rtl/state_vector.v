@@ -1,0 +1,111 @@
+// ============================================================================
+//  state_vector.v    Channel state of all modules, grouped into events
+// ============================================================================
+
+module state_vector (
+    input  wire         clk,
+    input  wire         rst_n,
+    input  wire         restart,
+    input  wire         record_valid,
+    input  wire [1:0]   record_module,
+    input  wire [31:0]  record_time,
+    input  wire [31:0]  record_channels,
+    input  wire         record_last,
+    output reg          event_valid,
+    output reg  [31:0]  event_time,
+    output reg  [3:0]   event_modules,
+    output wire [127:0] current,
+    output wire [127:0] previous,
+    output wire [3:0]   previous_valid
+);
+
+    reg  [127:0] current_vector;
+    reg  [127:0] previous_vector;
+    reg  [3:0]   previous_present;
+    reg  [3:0]   seen;
+    reg          event_open;
+
+    assign current        = current_vector;
+    assign previous       = previous_vector;
+    assign previous_valid = previous_present;
+
+    // ------------------------------------------------------------------------
+    //  Record decode
+    // ------------------------------------------------------------------------
+
+    wire       take        = record_valid & ~restart;
+    wire       first       = take & ~event_open;
+    wire [3:0] module_bit  = 4'd1 << record_module;
+    wire [3:0] slice_write = module_bit & {4{take}};
+
+    // ------------------------------------------------------------------------
+    //  Current and previous vectors
+    // ------------------------------------------------------------------------
+
+    genvar m;
+
+    generate
+        for (m = 0; m < 4; m = m + 1) begin : g_slice
+            always @(posedge clk or negedge rst_n) begin
+                if (!rst_n) begin
+                    current_vector[32*m +: 32] <= 32'd0;
+                end else if (restart) begin
+                    current_vector[32*m +: 32] <= 32'd0;
+                end else if (slice_write[m]) begin
+                    current_vector[32*m +: 32] <= record_channels;
+                end
+            end
+        end
+    endgenerate
+
+    // The first record of a timestamp saves the vector of the previous event,
+    // so previous and current pair up when the last record has been applied.
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            previous_vector  <= 128'd0;
+            previous_present <= 4'd0;
+        end else if (restart) begin
+            previous_vector  <= 128'd0;
+            previous_present <= 4'd0;
+        end else if (first) begin
+            previous_vector  <= current_vector;
+            previous_present <= seen;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            seen       <= 4'd0;
+            event_open <= 1'b0;
+        end else if (restart) begin
+            seen       <= 4'd0;
+            event_open <= 1'b0;
+        end else begin
+            seen       <= seen | slice_write;
+            event_open <= take ? ~record_last : event_open;
+        end
+    end
+
+    // ------------------------------------------------------------------------
+    //  Event outputs (T1)
+    // ------------------------------------------------------------------------
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_valid <= 1'b0;
+        end else begin
+            event_valid <= take & record_last;
+        end
+    end
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            event_time    <= 32'd0;
+            event_modules <= 4'd0;
+        end else if (take) begin
+            event_time    <= record_time;
+            event_modules <= (first ? 4'd0 : event_modules) | module_bit;
+        end
+    end
+
+endmodule
