@@ -1,0 +1,86 @@
+# ============================================================================
+#  config.mk    ORFS settings for the prescott block
+# ============================================================================
+
+PROJECT_HOME := $(abspath $(dir $(DESIGN_CONFIG))/..)
+FLOW_DIR     := $(PROJECT_HOME)/flow
+SRAM_HOME    := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+SRAM         := RM_IHPSG13_2P_512x32_c2_bm_bist
+
+export DESIGN_NAME = prescott
+export PLATFORM    = ihp-sg13g2
+
+# ============================================================================
+#  Design and kit views
+# ============================================================================
+
+export VERILOG_FILES ?= $(sort $(wildcard $(PROJECT_HOME)/rtl/*.v))
+export SDC_FILE       = $(PROJECT_HOME)/constraints/prescott_func.sdc
+
+# The clock tree step reads the SDC again, after SDC_FILE has been unset
+export PRESCOTT_SDC   = $(SDC_FILE)
+
+export ADDITIONAL_LEFS = $(SRAM_HOME)/lef/$(SRAM).lef
+export ADDITIONAL_GDS  = $(SRAM_HOME)/gds/$(SRAM).gds
+
+export CORNERS        = slow fast
+export SLOW_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+                        $(SRAM_HOME)/lib/$(SRAM)_slow_1p08V_125C.lib
+export FAST_LIB_FILES = $(PLATFORM_DIR)/lib/sg13g2_stdcell_fast_1p32V_m40C.lib \
+                        $(SRAM_HOME)/lib/$(SRAM)_fast_1p32V_m55C.lib
+export TYP_LIB_FILES  = $(PLATFORM_DIR)/lib/sg13g2_stdcell_typ_1p20V_25C.lib \
+                        $(SRAM_HOME)/lib/$(SRAM)_typ_1p20V_25C.lib
+export LIB_FILES      = $(SLOW_LIB_FILES)
+
+# ============================================================================
+#  Synthesis
+# ============================================================================
+
+export SYNTH_HIERARCHICAL     = 0
+export ABC_AREA               = 1
+export ABC_CLOCK_PERIOD_IN_PS = 8333
+
+# ============================================================================
+#  Floorplan
+# ============================================================================
+
+export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
+export CORE_MARGIN          = 10
+export PRESCOTT_UTILIZATION = 0.53
+export PRESCOTT_ASPECT      = 1.5
+
+export REMOVE_ABC_BUFFERS   = 1
+export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_replace.tcl
+
+export MAKE_TRACKS          = $(FLOW_DIR)/tracks.tcl
+export FASTROUTE_TCL        = $(FLOW_DIR)/fastroute.tcl
+export MIN_ROUTING_LAYER    = Metal2
+export MAX_ROUTING_LAYER    = Metal5
+
+export MACRO_PLACEMENT_TCL  = $(FLOW_DIR)/macros.tcl
+export POST_MACRO_PLACE_TCL = $(FLOW_DIR)/pins.tcl
+export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
+
+# ============================================================================
+#  Placement
+# ============================================================================
+
+export PLACE_DENSITY        = 0.55
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export HOLD_SLACK_MARGIN    = 0.05
+export SETUP_SLACK_MARGIN   = 0.0
+
+# ============================================================================
+#  Clock tree
+# ============================================================================
+
+export CTS_CLUSTER_SIZE       = 8
+export CTS_BUF_DISTANCE       = 100
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
+
+# ============================================================================
+#  Routing and finishing
+# ============================================================================
+
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

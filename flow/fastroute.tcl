@@ -1,0 +1,12 @@
+# ============================================================================
+#  fastroute.tcl    Global routing layers and capacity
+# ============================================================================
+
+set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5
+
+# Less capacity on Metal2 and Metal3 keeps the detailed router out of the
+# crowded lower layers, which halves its run time at this size.
+set_global_routing_layer_adjustment Metal2 0.65
+set_global_routing_layer_adjustment Metal3 0.5
+set_global_routing_layer_adjustment Metal4 0.15
+set_global_routing_layer_adjustment Metal5 0.15

@@ -1,0 +1,77 @@
+# ============================================================================
+#  outline.tcl    Die and core outline from the synthesized netlist
+# ============================================================================
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+#  Cell area at scan size
+# ----------------------------------------------------------------------------
+
+# Buffers are left out because the floorplan step removes the ABC buffers.
+# Each flip-flop counts at the size of its scan twin (sg13g2_dfrbpq_1 becomes
+# sg13g2_sdfrbpq_1), which it gets before placement.
+set cells      0
+set flops      0
+set buffers    0
+set cell_area  0.0
+set scan_area  0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
+    if {[$master isBlock]} {
+        set macro_area [expr {$macro_area + $area}]
+        continue
+    }
+    if {[get_property [lindex [get_lib_cells */[$master getName]] 0] is_buffer]} {
+        incr buffers
+        continue
+    }
+    incr cells
+    set cell_area [expr {$cell_area + $area}]
+    set twin [$db findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
+    if {[string match sg13g2_df* [$master getName]] && $twin ne "NULL"} {
+        incr flops
+        set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
+    }
+    set scan_area [expr {$scan_area + $area}]
+}
+
+# ----------------------------------------------------------------------------
+#  Outline
+# ----------------------------------------------------------------------------
+
+# The die is 1.5 times as tall as it is wide, and the core inside a margin m
+# has area A: W (1.5 W + m) = A for the core width W.
+set utilization $::env(PRESCOTT_UTILIZATION)
+set aspect      $::env(PRESCOTT_ASPECT)
+set margin      $::env(CORE_MARGIN)
+set core_area   [expr {($scan_area + $macro_area) / $utilization}]
+set core_width  [expr {(-$margin + sqrt($margin * $margin + 4.0 * $aspect * $core_area)) / (2.0 * $aspect)}]
+
+# Die edges on a 2 um grid, so that the 1.5 ratio stays exact on the
+# manufacturing grid
+set die_width   [expr {2.0 * round(($core_width + 2 * $margin) / 2.0)}]
+set die_height  [expr {$aspect * $die_width}]
+
+set ::env(DIE_AREA)  [list 0 0 $die_width $die_height]
+set ::env(CORE_AREA) [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
+
+set report {
+    "cells without ABC buffers"  %d
+    "ABC buffers left out"       %d
+    "flip-flops at scan size"    %d
+    "cell area (um2)"            %.0f
+    "cell area after scan (um2)" %.0f
+    "macro area (um2)"           %.0f
+    "core area (um2)"            %.0f
+    "die width (um)"             %.1f
+    "die height (um)"            %.1f
+}
+set values [list $cells $buffers $flops $cell_area $scan_area $macro_area $core_area $die_width $die_height]
+foreach {label format} $report value $values {
+    puts [format "Outline: %-28s $format" $label $value]
+}
