@@ -5,6 +5,7 @@
 module buffer_reader (
     input  wire        clk,
     input  wire        rst_n,
+    input  wire        scan_en,
     input  wire        restart,
     input  wire [9:0]  write_pointer_gray,
     output wire [9:0]  read_pointer_gray,
@@ -179,6 +180,7 @@ module buffer_reader (
     wire [QUEUE_DEPTH-2:0] shift_in     = {(QUEUE_DEPTH-1){queue_pop}} & entry_valid[QUEUE_DEPTH-1:1];
     wire [QUEUE_DEPTH-1:0] write_slot   = queue_pop ? (entry_valid & ~valid_behind) : (~entry_valid & valid_ahead);
     wire [QUEUE_DEPTH-1:0] write_here   = {QUEUE_DEPTH{capture_valid}} & write_slot;
+    wire [QUEUE_DEPTH-1:0] entry_load   = {1'b0, shift_in} | write_here;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
@@ -194,22 +196,29 @@ module buffer_reader (
 
     generate
         for (e = 0; e < QUEUE_DEPTH; e = e + 1) begin : g_entry
+            wire entry_clock;
+
+            clock_gate u_entry_gate (
+                .clock       (clk),
+                .enable      (entry_load[e]),
+                .test_enable (scan_en),
+                .gated_clock (entry_clock)
+            );
+
             if (e < QUEUE_DEPTH - 1) begin : g_inner
-                always @(posedge clk) begin
+                always @(posedge entry_clock) begin
                     if (shift_in[e]) begin
                         entry_time[32*e +: 32]     <= entry_time[32*(e+1) +: 32];
                         entry_channels[32*e +: 32] <= entry_channels[32*(e+1) +: 32];
-                    end else if (write_here[e]) begin
+                    end else begin
                         entry_time[32*e +: 32]     <= corrected_time;
                         entry_channels[32*e +: 32] <= capture_channels;
                     end
                 end
             end else begin : g_last
-                always @(posedge clk) begin
-                    if (write_here[e]) begin
-                        entry_time[32*e +: 32]     <= corrected_time;
-                        entry_channels[32*e +: 32] <= capture_channels;
-                    end
+                always @(posedge entry_clock) begin
+                    entry_time[32*e +: 32]     <= corrected_time;
+                    entry_channels[32*e +: 32] <= capture_channels;
                 end
             end
         end

@@ -5,6 +5,7 @@
 module merge (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         run,
     input  wire         restart,
     input  wire [3:0]   enable,
@@ -39,9 +40,14 @@ module merge (
     // ------------------------------------------------------------------------
 
     reg  [3:0]   head_present;
+    reg  [31:0]  reference_time;
+
+    // Each head is loaded on its own gated clock, which Verilator reports as
+    // several drivers of one vector.
+    // verilator lint_off MULTIDRIVEN
     reg  [127:0] head_time;
     reg  [127:0] head_channels;
-    reg  [31:0]  reference_time;
+    // verilator lint_on MULTIDRIVEN
 
     // Bit p: module a of pair p precedes module b; equal timestamps
     reg  [5:0]   order;
@@ -191,21 +197,37 @@ module merge (
 
     generate
         for (a = 0; a < 4; a = a + 1) begin : g_head
-            always @(posedge clk) begin
-                if (load[a]) begin
-                    head_time[32*a +: 32]     <= queue_time[32*a +: 32];
-                    head_channels[32*a +: 32] <= queue_channels[32*a +: 32];
-                end
+            wire head_clock;
+
+            clock_gate u_head_gate (
+                .clock       (clk),
+                .enable      (load[a]),
+                .test_enable (scan_en),
+                .gated_clock (head_clock)
+            );
+
+            always @(posedge head_clock) begin
+                head_time[32*a +: 32]     <= queue_time[32*a +: 32];
+                head_channels[32*a +: 32] <= queue_channels[32*a +: 32];
             end
         end
     endgenerate
 
-    always @(posedge clk or negedge rst_n) begin
+    wire reference_clock;
+
+    clock_gate u_reference_gate (
+        .clock       (clk),
+        .enable      (restart | emit),
+        .test_enable (scan_en),
+        .gated_clock (reference_clock)
+    );
+
+    always @(posedge reference_clock or negedge rst_n) begin
         if (!rst_n) begin
             reference_time <= 32'd0;
         end else if (restart) begin
             reference_time <= start_time;
-        end else if (emit) begin
+        end else begin
             reference_time <= winner_time;
         end
     end
@@ -222,13 +244,22 @@ module merge (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire record_clock;
+
+    clock_gate u_record_gate (
+        .clock       (clk),
+        .enable      (emit),
+        .test_enable (scan_en),
+        .gated_clock (record_clock)
+    );
+
+    always @(posedge record_clock or negedge rst_n) begin
         if (!rst_n) begin
             record_module   <= 2'd0;
             record_time     <= 32'd0;
             record_channels <= 32'd0;
             record_last     <= 1'b0;
-        end else if (emit) begin
+        end else begin
             record_module   <= winner_module;
             record_time     <= winner_time;
             record_channels <= winner_channels;

@@ -178,6 +178,7 @@ module prescott #(
     buffer_reader u_reader0 (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
+        .scan_en            (scan_en),
         .restart            (restart),
         .write_pointer_gray (write_pointer_gray0),
         .read_pointer_gray  (read_pointer_gray0),
@@ -257,6 +258,7 @@ module prescott #(
     buffer_reader u_reader1 (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
+        .scan_en            (scan_en),
         .restart            (restart),
         .write_pointer_gray (write_pointer_gray1),
         .read_pointer_gray  (read_pointer_gray1),
@@ -336,6 +338,7 @@ module prescott #(
     buffer_reader u_reader2 (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
+        .scan_en            (scan_en),
         .restart            (restart),
         .write_pointer_gray (write_pointer_gray2),
         .read_pointer_gray  (read_pointer_gray2),
@@ -415,6 +418,7 @@ module prescott #(
     buffer_reader u_reader3 (
         .clk                (core_clk),
         .rst_n              (core_reset_n),
+        .scan_en            (scan_en),
         .restart            (restart),
         .write_pointer_gray (write_pointer_gray3),
         .read_pointer_gray  (read_pointer_gray3),
@@ -440,6 +444,7 @@ module prescott #(
     merge u_merge (
         .clk             (core_clk),
         .rst_n           (core_reset_n),
+        .scan_en         (scan_en),
         .run             (run),
         .restart         (restart),
         .enable          (enable),
@@ -463,6 +468,7 @@ module prescott #(
     state_vector u_state (
         .clk             (core_clk),
         .rst_n           (core_reset_n),
+        .scan_en         (scan_en),
         .restart         (restart),
         .record_valid    (record_valid),
         .record_module   (record_module),
@@ -583,6 +589,7 @@ module prescott #(
         .clk               (reg_clk),
         .reg_rst_n         (reg_rst_n),
         .test_mode         (test_mode),
+        .scan_en           (scan_en),
         .cfg_addr          (cfg_addr),
         .cfg_wdata         (cfg_wdata),
         .cfg_write         (cfg_write),

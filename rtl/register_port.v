@@ -6,6 +6,7 @@ module register_port (
     input  wire        clk,
     input  wire        reg_rst_n,
     input  wire        test_mode,
+    input  wire        scan_en,
     input  wire [11:0] cfg_addr,
     input  wire [31:0] cfg_wdata,
     input  wire        cfg_write,
@@ -96,24 +97,40 @@ module register_port (
     reg [31:0] held_wdata;
     reg        held_write;
 
+    wire held_clock;
+
+    clock_gate u_held_gate (
+        .clock       (clk),
+        .enable      (start),
+        .test_enable (scan_en),
+        .gated_clock (held_clock)
+    );
+
     // Not reset, so that a request already seen by the core keeps its own
     // address and data through a port reset.
-    always @(posedge clk) begin
-        if (start) begin
-            held_address <= cfg_addr;
-            held_wdata   <= cfg_wdata;
-            held_write   <= cfg_write;
-        end
+    always @(posedge held_clock) begin
+        held_address <= cfg_addr;
+        held_wdata   <= cfg_wdata;
+        held_write   <= cfg_write;
     end
 
     assign request_address = held_address;
     assign request_wdata   = held_wdata;
     assign request_write   = held_write;
 
-    always @(posedge clk or negedge rst_n) begin
+    wire read_data_clock;
+
+    clock_gate u_read_data_gate (
+        .clock       (clk),
+        .enable      (finish & ~held_write),
+        .test_enable (scan_en),
+        .gated_clock (read_data_clock)
+    );
+
+    always @(posedge read_data_clock or negedge rst_n) begin
         if (!rst_n) begin
             cfg_rdata <= 32'd0;
-        end else if (finish & ~held_write) begin
+        end else begin
             cfg_rdata <= read_data_hold;
         end
     end

@@ -5,6 +5,7 @@
 module state_vector (
     input  wire         clk,
     input  wire         rst_n,
+    input  wire         scan_en,
     input  wire         restart,
     input  wire         record_valid,
     input  wire [1:0]   record_module,
@@ -19,7 +20,12 @@ module state_vector (
     output wire [3:0]   previous_valid
 );
 
+    // Each slice is loaded on its own gated clock, which Verilator reports as
+    // several drivers of one vector.
+    // verilator lint_off MULTIDRIVEN
     reg  [127:0] current_vector;
+    // verilator lint_on MULTIDRIVEN
+
     reg  [127:0] previous_vector;
     reg  [3:0]   previous_present;
     reg  [3:0]   seen;
@@ -46,12 +52,21 @@ module state_vector (
 
     generate
         for (m = 0; m < 4; m = m + 1) begin : g_slice
-            always @(posedge clk or negedge rst_n) begin
+            wire slice_clock;
+
+            clock_gate u_slice_gate (
+                .clock       (clk),
+                .enable      (restart | slice_write[m]),
+                .test_enable (scan_en),
+                .gated_clock (slice_clock)
+            );
+
+            always @(posedge slice_clock or negedge rst_n) begin
                 if (!rst_n) begin
                     current_vector[32*m +: 32] <= 32'd0;
                 end else if (restart) begin
                     current_vector[32*m +: 32] <= 32'd0;
-                end else if (slice_write[m]) begin
+                end else begin
                     current_vector[32*m +: 32] <= record_channels;
                 end
             end
@@ -60,14 +75,23 @@ module state_vector (
 
     // The first record of a timestamp saves the vector of the previous event,
     // so previous and current pair up when the last record has been applied.
-    always @(posedge clk or negedge rst_n) begin
+    wire previous_clock;
+
+    clock_gate u_previous_gate (
+        .clock       (clk),
+        .enable      (restart | first),
+        .test_enable (scan_en),
+        .gated_clock (previous_clock)
+    );
+
+    always @(posedge previous_clock or negedge rst_n) begin
         if (!rst_n) begin
             previous_vector  <= 128'd0;
             previous_present <= 4'd0;
         end else if (restart) begin
             previous_vector  <= 128'd0;
             previous_present <= 4'd0;
-        end else if (first) begin
+        end else begin
             previous_vector  <= current_vector;
             previous_present <= seen;
         end
@@ -98,11 +122,20 @@ module state_vector (
         end
     end
 
-    always @(posedge clk or negedge rst_n) begin
+    wire event_clock;
+
+    clock_gate u_event_gate (
+        .clock       (clk),
+        .enable      (take),
+        .test_enable (scan_en),
+        .gated_clock (event_clock)
+    );
+
+    always @(posedge event_clock or negedge rst_n) begin
         if (!rst_n) begin
             event_time    <= 32'd0;
             event_modules <= 4'd0;
-        end else if (take) begin
+        end else begin
             event_time    <= record_time;
             event_modules <= (first ? 4'd0 : event_modules) | module_bit;
         end
