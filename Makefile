@@ -5,9 +5,9 @@
 NUM_CORES     ?= 8
 VERILOG_FILES ?= $(sort $(wildcard rtl/*.v))
 
-WORK_HOME := $(CURDIR)/build/orfs
+WORK_HOME ?= $(CURDIR)/build/orfs
 RESULTS   := $(WORK_HOME)/results/ihp-sg13g2/prescott/base
-STAMPS    := build/flow/stamps
+STAMPS    := $(WORK_HOME)/stamps
 
 ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/config.mk \
        WORK_HOME=$(WORK_HOME) NUM_CORES=$(NUM_CORES) VERILOG_FILES="$(abspath $(VERILOG_FILES))"

@@ -19,13 +19,16 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 #  Core grid
 # ----------------------------------------------------------------------------
 
-# Metal1 rails meet the TopMetal1 straps through via stacks. Metal5 straps
-# over the logic left Metal1 rails beside them without a via stack to the
-# other supply (PDN-0179), so Metal5 carries supply only over the SRAMs.
+# Metal1 rails meet the TopMetal1 straps through via stacks, which pdngen
+# refuses within about 1 um of a Metal5 strap (PDN-0179 with 2 um straps over
+# or beside a rail). The Metal5 straps are therefore 1.6 um wide and centred
+# between two rails, 14 rows apart, so that each edge clears a rail by 1.09 um.
 define_pdn_grid -name core -voltage_domains CORE -pins TopMetal1
-add_pdn_stripe -grid core -layer Metal1    -width 0.44 -pitch 7.56 -offset 0 -followpins
-add_pdn_stripe -grid core -layer TopMetal1 -width 2.2  -pitch 75.6 -offset 13.6
+add_pdn_stripe -grid core -layer Metal1    -width 0.44 -pitch 7.56  -offset 0 -followpins
+add_pdn_stripe -grid core -layer Metal5    -width 1.6  -pitch 52.92 -offset 5.67
+add_pdn_stripe -grid core -layer TopMetal1 -width 2.2  -pitch 75.6  -offset 13.6
 add_pdn_connect -grid core -layers {Metal1 TopMetal1}
+add_pdn_connect -grid core -layers {Metal5 TopMetal1}
 
 # ----------------------------------------------------------------------------
 #  SRAM grid

@@ -5,10 +5,13 @@
 include = "signoff/prescott.limits.toml"
 design  = "design.json"
 
+[vars]
+work = "orfs"
+
 [files]
-synth = "build/orfs/results/ihp-sg13g2/prescott/base/1_2_yosys.v"
-odb   = "build/orfs/results/ihp-sg13g2/prescott/base/6_final.odb"
-gds   = "build/orfs/results/ihp-sg13g2/prescott/base/6_final.gds"
+synth = "build/$work/results/ihp-sg13g2/prescott/base/1_2_yosys.v"
+odb   = "build/$work/results/ihp-sg13g2/prescott/base/6_final.odb"
+gds   = "build/$work/results/ihp-sg13g2/prescott/base/6_final.gds"
 
 # ----------------------------------------------------------------------------
 #  Modes
