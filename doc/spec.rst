@@ -674,21 +674,29 @@ after synthesis.
 =========
 
 The number of pattern terms, NUM_TERMS, sets the size of the block. It may be
-6 to 9 and is planned at 8. Throughput does not depend on it. It is set once,
-after the first synthesis, to the value whose cell count, counted without the
-buffers that synthesis inserts, comes nearest 32,000. From section 1.1 a term
-is about 1,300 cells and the rest of the block about
-32,500 - 8 x 1,300 = 22,100 cells. The estimates and the measured counts are
-kept in the table below.
+6 to 9 and was planned at 8. Throughput does not depend on it. It is set to the
+value whose cell count, counted without the buffers that synthesis inserts,
+comes nearest 32,000. From section 1.1 a term was estimated at about 1,300
+cells and the rest of the block at about 22,100 cells.
 
-=========  ========  ==============  ===========================
-NUM_TERMS  Estimate  Measured cells  Cell area after scan (mm2)
-=========  ========  ==============  ===========================
-6          29,900    to be measured  to be measured
-7          31,200    to be measured  to be measured
-8          32,500    to be measured  to be measured
-9          33,800    to be measured  to be measured
-=========  ========  ==============  ===========================
+The first synthesis of the full RTL, at 8 terms, gave 33,144 cells without
+buffers. The register banks that load on an enable were then given clock gates,
+which removed their enable multiplexers, and each size was synthesized again.
+The table below lists the estimates against those counts. A term measures
+1,300 to 1,960 cells, and 9 terms come nearest 32,000, so NUM_TERMS is 9.
+
+=========  ========  ==============  =====================  ==============
+NUM_TERMS  Estimate  Measured cells  Synthesis buffers      Cell area (mm2)
+=========  ========  ==============  =====================  ==============
+6          29,900    26,486          2,224                  0.558
+7          31,200    27,762          2,365                  0.589
+8          32,500    29,725          8,350                  0.622
+9          33,800    31,477          9,006                  0.654
+=========  ========  ==============  =====================  ==============
+
+Cell area is that of the synthesized logic without buffers and before scan
+replacement. The counts come from the synthesis step of the flow (make synth)
+with each NUM_TERMS set in turn.
 
 The cell area of the chosen NUM_TERMS gives the outline of section 4.1.
 

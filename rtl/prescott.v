@@ -3,7 +3,7 @@
 // ============================================================================
 
 module prescott #(
-    parameter NUM_TERMS = 8
+    parameter NUM_TERMS = 9
 ) (
     input  wire        core_clk,
     input  wire        lclk0,
