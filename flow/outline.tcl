@@ -18,6 +18,8 @@ set flops      0
 set buffers    0
 set cell_area  0.0
 set scan_area  0.0
+set tie_area   0.0
+set ties       0
 set macro_area 0.0
 foreach inst [$block getInsts] {
     set master [$inst getMaster]
@@ -38,7 +40,22 @@ foreach inst [$block getInsts] {
         set area [expr {double([$twin getWidth]) * [$twin getHeight] / $dbu / $dbu}]
     }
     set scan_area [expr {$scan_area + $area}]
+
+    # The floorplan step gives every load of a tie cell a tie cell of its own
+    if {[string match sg13g2_tie* [$master getName]]} {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm isOutputSignal] && $net ne "NULL"} {
+                set loads [expr {[llength [$net getITerms]] + [llength [$net getBTerms]] - 1}]
+                if {$loads > 1} {
+                    incr ties [expr {$loads - 1}]
+                    set tie_area [expr {$tie_area + ($loads - 1) * $area}]
+                }
+            }
+        }
+    }
 }
+set scan_area [expr {$scan_area + $tie_area}]
 
 # ----------------------------------------------------------------------------
 #  Outline
@@ -64,14 +81,16 @@ set report {
     "cells without ABC buffers"  %d
     "ABC buffers left out"       %d
     "flip-flops at scan size"    %d
+    "tie cells added by fanout"  %d
     "cell area (um2)"            %.0f
     "cell area after scan (um2)" %.0f
+    "tie cell area added (um2)"  %.0f
     "macro area (um2)"           %.0f
     "core area (um2)"            %.0f
     "die width (um)"             %.1f
     "die height (um)"            %.1f
 }
-set values [list $cells $buffers $flops $cell_area $scan_area $macro_area $core_area $die_width $die_height]
+set values [list $cells $buffers $flops $ties $cell_area $scan_area $tie_area $macro_area $core_area $die_width $die_height]
 foreach {label format} $report value $values {
     puts [format "Outline: %-28s $format" $label $value]
 }
