@@ -7,6 +7,7 @@ module buffer_reader (
     input  wire        rst_n,
     input  wire        scan_en,
     input  wire        restart,
+    input  wire        enable,
     input  wire [9:0]  write_pointer_gray,
     output wire [9:0]  read_pointer_gray,
     input  wire        ended_toggle,
@@ -108,7 +109,7 @@ module buffer_reader (
 
     // Credits count queue entries that no read in flight has claimed
     wire buffered = write_pointer != issue_pointer;
-    wire issue    = buffered & (credits != 3'd0);
+    wire issue    = enable & buffered & (credits != 3'd0);
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin

@@ -57,12 +57,13 @@ module link_receiver (
     reg link_reset;
 
     // The link reset asserts without a clock, so two flip-flops retime it
-    // before it acts as a synchronous reset of the control state. The core
-    // reset holds that state by itself and leaves them inactive.
+    // before it acts as a synchronous reset of the control state. They leave
+    // a core reset asserted, so that the pause stays up until the link reset
+    // is seen released.
     always @(posedge lclk or negedge rst_n) begin
         if (!rst_n) begin
-            link_reset_early <= 1'b0;
-            link_reset       <= 1'b0;
+            link_reset_early <= 1'b1;
+            link_reset       <= 1'b1;
         end else begin
             link_reset_early <= ~link_reset_n;
             link_reset       <= link_reset_early;
