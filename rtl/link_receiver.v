@@ -10,7 +10,7 @@ module link_receiver (
     input  wire        scan_en,
     input  wire [15:0] link_data,
     input  wire        link_frame,
-    output reg         link_pause,
+    output wire        link_pause,
     output wire        ram_write,
     output wire [8:0]  ram_address,
     output wire [31:0] ram_channels,
@@ -56,17 +56,27 @@ module link_receiver (
     reg link_reset_early;
     reg link_reset;
 
+    reg pause_hold_early;
+    reg pause_hold;
+
     // The link reset asserts without a clock, so two flip-flops retime it
-    // before it acts as a synchronous reset of the control state. They leave
-    // a core reset asserted, so that the pause stays up until the link reset
-    // is seen released.
+    // before it acts as a synchronous reset of the control state. The core
+    // reset leaves them inactive, so that a record may start on the fifth
+    // beat after it. A second pair leaves the core reset asserted and holds
+    // only the pause, which must stay up while the link reset is held. It
+    // reaches the pin through one gate, so the pause falls on the second edge
+    // after a core reset, as the frame history does.
     always @(posedge lclk or negedge rst_n) begin
         if (!rst_n) begin
-            link_reset_early <= 1'b1;
-            link_reset       <= 1'b1;
+            link_reset_early <= 1'b0;
+            link_reset       <= 1'b0;
+            pause_hold_early <= 1'b1;
+            pause_hold       <= 1'b1;
         end else begin
             link_reset_early <= ~link_reset_n;
             link_reset       <= link_reset_early;
+            pause_hold_early <= ~link_reset_n;
+            pause_hold       <= pause_hold_early;
         end
     end
 
@@ -190,13 +200,17 @@ module link_receiver (
     wire [9:0] fill        = write_pointer - gray_to_binary(read_pointer_sync);
     wire       buffer_full = fill[9];
 
+    reg pause_level;
+
     always @(posedge lclk or negedge rst_n) begin
         if (!rst_n) begin
-            link_pause <= 1'b1;
+            pause_level <= 1'b1;
         end else begin
-            link_pause <= link_reset | buffer_full | (fill[8] & fill[7]);
+            pause_level <= link_reset | buffer_full | (fill[8] & fill[7]);
         end
     end
+
+    assign link_pause = pause_level | pause_hold;
 
     // ------------------------------------------------------------------------
     //  Write pipeline

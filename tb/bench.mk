@@ -23,8 +23,8 @@ BENCH_RUNS     = workload ready regreset coincident wrap linkreset ended resets 
                  random1 random2
 
 # Plus arguments of each run; the core clock period comes last, as in sign-off
-bench_args     = $(if $(filter random1,$1),+test=random +seed=1,$(if $(filter random2,$1),+test=random +seed=2,+test=$1)) \
-                 +period_ns=8.333
+bench_args     = $(if $(filter random1,$1),+test=random +seed=1, \
+                 $(if $(filter random2,$1),+test=random +seed=2,+test=$1)) +period_ns=8.333
 
 .PHONY: bench bench-build bench-variants $(addprefix bench-,$(BENCH_RUNS))
 
@@ -62,7 +62,8 @@ bench: $(BENCH_BUILD)/prescott_tb
 # fail there. The target fails when one of them passes.
 bench-variants:
 	@status=0; for variant in $$(python3 tb/review_variants.py --list); do \
-	    runs=$$(python3 tb/review_variants.py --rtl $(VARIANT_RTL) --build $(BENCH_VARIANTS) $$variant) || exit 1; \
+	    runs=$$(python3 tb/review_variants.py --rtl $(VARIANT_RTL) --build $(BENCH_VARIANTS) \
+	        $$variant) || exit 1; \
 	    dir=$(BENCH_VARIANTS)/$$variant; \
 	    verilator $(VERILATOR_FLAGS) --Mdir $$dir/obj -o prescott_tb $(KIT_MODELS) $$dir/rtl/*.v \
 	        $(BENCH_SOURCES) > $$dir/build.log 2>&1 || { echo "$$variant: build failed"; exit 1; }; \

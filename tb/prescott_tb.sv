@@ -38,8 +38,8 @@ interface prescott_pins;
   logic [12:0] scan_in;
   wire  [12:0] scan_out;
 
-  // Class code drives the link resets through these; a class write to one
-  // bit of a vector does not reach a port bound to that bit
+  // The link resets are scalars, because in Verilator a write from class
+  // code to one bit of a vector does not reach a port bound to that bit
   function automatic logic link_rst_n(int n);
     case (n)
       0:       return link0_rst_n;
@@ -50,7 +50,7 @@ interface prescott_pins;
   endfunction
 
   // Clock control
-  bit          clocks_started;
+  bit          clocks_started = 1'b0;
   real         core_period_ns;
   real         lclk_phase_ns [4];
   bit          lclk_running [4];
@@ -76,8 +76,8 @@ typedef struct {
   bit          exact;
 } item_t;
 
-// Edges of a link count from 1; a beat driven after edge k is sampled on
-// edge k + 1
+// Edges of a link count from 1, and a beat driven after edge k is sampled
+// on edge k + 1
 typedef struct {
   item_kind_t  kind;
   logic [31:0] channels;
@@ -258,6 +258,10 @@ class prescott_bench;
 
   function void check_watchdog();
     if (!finished && now_us() > watchdog_us) begin
+      for (int n = 0; n < 4; n++)
+        $display("link %0d: %0d items queued, %0d beats left, pause %b, %0d records sent", n,
+                 tx_queue[n].size(), tx_remaining[n], pins.link_pause[n], records_sent[n]);
+      $display("%0d match words expected, %0d observed", model.expected.size(), observed.size());
       fail($sformatf("watchdog: run %s still going after %0.1f us", test_name, watchdog_us));
       end_run();
     end
@@ -295,7 +299,8 @@ class prescott_bench;
     entry.last_edge = last_edge;
     sent[n].push_back(entry);
     if (item.exact && first_edge != item.start_edge)
-      fail($sformatf("stimulus: record of link %0d started on edge %0d, not %0d", n, first_edge, item.start_edge));
+      fail($sformatf("stimulus: record of link %0d started on edge %0d, not %0d", n, first_edge,
+                     item.start_edge));
     if (item.kind == ITEM_RECORD)
       records_sent[n]++;
     if (!defer_model) begin
@@ -351,7 +356,7 @@ class prescott_bench;
         fail($sformatf("link%0d_pause asserted while four full links stream", n));
     end
 
-    // Next item; pause holds back records only
+    // Next item, with the pause holding back records only
     if (tx_remaining[n] == 0 && tx_queue[n].size() > 0) begin
       may_start = 1;
       if (tx_queue[n][0].kind != ITEM_IDLE) begin
@@ -396,7 +401,8 @@ class prescott_bench;
     tx_active[n] = tx_remaining[n] > 0 || tx_queue[n].size() > 0;
   endfunction
 
-  function void send_record(int n, logic [31:0] channels, logic [31:0] timestamp, int unsigned start_edge = 0);
+  function void send_record(int n, logic [31:0] channels, logic [31:0] timestamp,
+                            int unsigned start_edge = 0);
     tx_queue[n].push_back('{ITEM_RECORD, 4, channels, timestamp, start_edge, 0});
     tx_active[n] = 1;
   endfunction
@@ -652,10 +658,10 @@ class prescott_bench;
     pins.cfg_wdata = '0;
     pins.cfg_write = 0;
     pins.cfg_req = 0;
-    pins.core_rst_n = 0;
+    pins.core_rst_n = 1;
     for (int n = 0; n < 4; n++)
-      set_link_reset(n, 0);
-    pins.reg_rst_n = 0;
+      set_link_reset(n, 1);
+    pins.reg_rst_n = 1;
     for (int n = 0; n < 4; n++) begin
       pins.link_frame[n] = 0;
       pins.link_data[n] = '0;
@@ -664,6 +670,15 @@ class prescott_bench;
     pins.core_period_ns = period_ns;
     set_clock_phases();
     pins.clocks_started = 1;
+
+    // The resets fall only once every synchronizer has clocked in a 1, so
+    // that flip-flops on gated clocks see the edge of their asynchronous
+    // reset from any starting state
+    #100;
+    pins.core_rst_n = 0;
+    for (int n = 0; n < 4; n++)
+      set_link_reset(n, 0);
+    pins.reg_rst_n = 0;
     #200;
     outputs_judged = 1;
     for (int n = 0; n < 4; n++) begin
@@ -689,7 +704,7 @@ class prescott_bench;
   //  Captures
   // ==========================================================================
 
-  // A capture starts with a restart; every module sends from here on
+  // A capture starts with a restart, and every module sends from here on
   task begin_capture(logic [31:0] start_time, logic [3:0] enable, logic [2:0] last_level = '0,
                      bit run = 1);
     reg_write(ADDR_START, start_time);
@@ -703,6 +718,17 @@ class prescott_bench;
   // Status and counters once every module has finished and the merge is idle
   task check_settled(string what);
     logic [31:0] status;
+    logic [31:0] records;
+
+    // Records after the last match may still be merging
+    for (int k = 0; k < 100; k++) begin
+      reg_read(ADDR_RECORDS, records);
+      if (records == model.record_count)
+        break;
+      #200;
+    end
+    if (records !== model.record_count)
+      fail($sformatf("%s: RECORD_COUNT is %0d, expected %0d", what, records, model.record_count));
     reg_expect(ADDR_RECORDS, model.record_count, '1, {what, ", RECORD_COUNT"});
     reg_expect(ADDR_MATCHES, model.match_count, '1, {what, ", MATCH_COUNT"});
     reg_expect(ADDR_LAST, model.last_time, '1, {what, ", T"});

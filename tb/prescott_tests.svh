@@ -111,8 +111,8 @@
       reset_windows[n].delete();
   endtask
 
-  // An uncertain record counts as written when its timestamp was matched;
-  // every event matches in the runs that use this
+  // An uncertain record counts as written when its timestamp was matched,
+  // which works because every event matches in the runs that use this
   task commit_capture();
     int status;
     bit seen;
@@ -132,7 +132,7 @@
           corrected = sent[n][i].timestamp + model.offset[n];
           seen = 0;
           foreach (capture_words[k])
-            if (capture_words[k][31:0] == corrected)
+            if (capture_words[k][31:0] == corrected && capture_words[k][48 + n])
               seen = 1;
           uncertain_records++;
           if (seen) begin
@@ -174,12 +174,14 @@
       fail($sformatf("access after %s did not complete", what));
   endtask
 
-  // Waits until link n has just driven beat 'beat' of a record
+  // Waits until link n has just driven beat 'beat' of a record. The check
+  // waits a little after the edge, because the transmitter updates tx_beat
+  // on that edge.
   task wait_beat(int n, int beat);
-    do
+    do begin
       @(posedge pins.lclk[n]);
-    while (tx_beat[n] != beat);
-    #0.1;
+      #0.1;
+    end while (tx_beat[n] != beat);
   endtask
 
   // ==========================================================================
@@ -244,7 +246,7 @@
     check_matches_done();
     check_settled("workload drain");
 
-    // Four full links; pause must stay low
+    // Four full links with the pause held low
     begin_capture(32'h0100_0000, 4'hF);
     pause_forbidden = 1;
     for (int n = 0; n < 4; n++)
@@ -282,7 +284,7 @@
       send_stream(n, 100, 12);
     wait_links_idle();
 
-    // Held low until every link pauses; the queue fills and nothing is lost
+    // Held low until every link pauses, so the queue fills and nothing is lost
     ready_mode = READY_LOW;
     for (int n = 0; n < 4; n++)
       send_stream(n, 560, 12);
@@ -549,7 +551,7 @@
     send_record(0, 32'h1, base + 4000);
     send_record(1, 32'h1, base + 4000);
 
-    // Module 2 starts with channel 0 high, as it ended the first capture;
+    // Module 2 starts with channel 0 high, as it ended the first capture, and
     // module 3 starts with channel 1 high
     send_record(2, 32'h1, base + 500);
     send_record(2, 32'h0, base + 1500);
@@ -867,8 +869,8 @@
     check_matches_done();
     check_settled("stopped lclk1 under reset");
 
-    // link2_rst_n held while core_rst_n is applied and released; pause must
-    // stay asserted throughout
+    // link2_rst_n held while core_rst_n is applied and released, with the
+    // pause asserted throughout
     set_link_reset(2, 0);
     #100;
     pins.core_rst_n = 0;
@@ -908,7 +910,7 @@
     end
 
     // First records of links 0 and 1 reach the merge in one cycle while it
-    // runs; module 1's is earlier and must win
+    // runs, and module 1's earlier one must win
     for (int variant = 0; variant < 2; variant++) begin
       base = 32'h0008_0000 * (variant + 1);
       begin_capture(base, 4'b0011);
@@ -967,8 +969,8 @@
       check_settled("ended flag and the last record");
     end
 
-    // Two captures with a restart between them; in the second, module 3
-    // starts first and the others one after another
+    // Two captures with a restart between them. In the second, module 3
+    // starts first and the others follow one after another.
     begin_capture(32'h1000_0000, 4'hF);
     start_streams(32'h1000_0000);
     for (int n = 0; n < 4; n++)
@@ -1060,7 +1062,8 @@
     end
     pins.core_rst_n = 1;
     for (int n = 0; n < 4; n++) begin
-      first_stamp[n] = insert_first_record(n, 32'hCAFE_0000 + 32'(n), reset_windows[n][0].rise + 5 - n % 2);
+      first_stamp[n] = insert_first_record(n, 32'hCAFE_0000 + 32'(n),
+                                           reset_windows[n][0].rise + 5 - n % 2);
       tx_hold[n] = 0;
     end
     reg_access(0, ADDR_CONTROL, '0, data, completed, 1);
@@ -1124,7 +1127,7 @@
     core_reset_in_traffic();
 
     // Each link reset in mid-traffic, with a record seven beats after each
-    // release; module 3 has ended before its reset
+    // release. Module 3 has ended before its reset.
     every_event_matches();
     set_bit_terms();
     begin_capture(32'h0000_0100, 4'hF);
@@ -1281,7 +1284,8 @@
       reg_expect_model(writable[i], "reset value");
     foreach (read_only[i])
       reg_expect(read_only[i], model.read(read_only[i]),
-                 read_only[i] == ADDR_STATUS ? 32'h0007_0FFF : model.defined_bits(read_only[i]), "reset value");
+                 read_only[i] == ADDR_STATUS ? 32'h0007_0FFF : model.defined_bits(read_only[i]),
+                 "reset value");
     foreach (unlisted[i])
       reg_expect(unlisted[i], 32'h0, '1, "unlisted address");
 
@@ -1317,7 +1321,7 @@
     foreach (writable[i])
       reg_expect_model(writable[i], "no register aliased");
 
-    // RESTART reads 0; START moves T only at a restart
+    // RESTART reads 0, and START moves T only at a restart
     pins.core_rst_n = 0;
     #50;
     pins.core_rst_n = 1;
