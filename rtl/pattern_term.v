@@ -23,18 +23,29 @@ module pattern_term (
     // Words 0 to 3 hold VALUE, 4 to 7 MASK and 8 to 11 EDGE
     wire [383:0] config_bits;
 
+    // The word decode is registered so that each clock gate's enable comes
+    // straight from a flip-flop. The write lands one cycle later, while the
+    // register port still holds the data.
+    reg [11:0] word_write;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            word_write <= 12'd0;
+        end else begin
+            word_write <= {12{config_write}} & (12'd1 << config_word);
+        end
+    end
+
     genvar w;
 
     generate
         for (w = 0; w < 12; w = w + 1) begin : g_word
-            localparam [3:0] WORD = w;
-
             wire       word_clock;
             reg [31:0] word;
 
             clock_gate u_gate (
                 .clock       (clk),
-                .enable      (config_write & (config_word == WORD)),
+                .enable      (word_write[w]),
                 .test_enable (scan_en),
                 .gated_clock (word_clock)
             );
