@@ -152,3 +152,44 @@ The first reading also found that the SRAM inputs need more hold time at the
 slow corner than a flip-flop's clock-to-output gives. The SRAM clocks are
 placed ahead of their flip-flops, which eases this hold and the read path
 together. The figures are in the Prescott-CSE specification, section 6.1.
+
+4 Findings from the testbench and the clock tree
+=================================================
+
+The first runs of the testbench and of the clock tree found the faults below
+in the RTL. Each was fixed at its cause, and the run that found it now passes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 45 35 15
+
+   * - ID
+     - Failing case
+     - Fix
+     - Found by
+   * - B1
+     - With CONTROL.ENABLE = 0111, module 3's reader still moved five records
+       into its prefetch queue, so its pause rose five records late and five
+       records beyond 512 were accepted instead of dropped.
+     - The buffer reader issues reads only for an enabled module.
+     - ready
+   * - B2
+     - With a link reset held across a core reset, the pause fell for two
+       lclk cycles after core_rst_n was released.
+     - A flip-flop pair set by the core reset and cleared by the retimed
+       link reset holds the pause alone.
+     - linkreset
+   * - B3
+     - The first fix of B2 kept the retimed link reset active for two edges
+       after every core reset, so a record whose beat 0 came five edges after
+       release was dropped.
+     - The retimed link reset leaves a core reset inactive again, and the
+       pause pair of B2 keeps the pause up until the third edge.
+     - resets
+   * - B4
+     - After the clock tree the clock gates of the term words missed setup by
+       0.661 ns, because their enables were decoded from the access address
+       across 108 gates whose clock arrives early.
+     - Each term registers its word strobes, and the write lands one cycle
+       later while the register port still holds the data.
+     - Clock tree run

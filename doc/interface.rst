@@ -376,7 +376,8 @@ The following rules give the outcome at the edges of each reset.
   ones until the fourth lclkN edge after release of linkN_rst_n, and until
   the second after release of core_rst_n, so the first record's beat 0 must
   come at least seven beats after release of linkN_rst_n and at least five
-  after release of core_rst_n. linkN_pause stays asserted until then.
+  after release of core_rst_n. linkN_pause stays asserted until then, and
+  after a core reset alone it falls on the third lclkN edge after release.
 - An access whose acknowledge the core raised before core_rst_n fell and that
   the port had already seen completes at the port with the read data that the
   core had captured. If the port had not seen the acknowledge, the access is

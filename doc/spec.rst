@@ -656,10 +656,13 @@ domains, so no lockup latches are needed. The chains are assigned as follows.
 =========  ===========  ====================
 Chains     Clock        Flip-flops per chain
 =========  ===========  ====================
-0 to 7     core_clk     About 850 at most
-8 to 11    lclk0..3     One link each
-12         reg_clk      Register port
+0 to 7     core_clk     1,023 or 1,024
+8 to 11    lclk0..3     186, one link each
+12         reg_clk      87, register port
 =========  ===========  ====================
+
+The counts are those of the placed design at 9 terms (run place3), 9,022
+flip-flops in all.
 
 No chain ends on the first stage of a synchronizer. That stage samples another
 domain during capture and can go metastable, and at the end of a chain it

@@ -143,8 +143,8 @@ package prescott_model_pkg;
       match_count = '0;
     endfunction
 
-    // Records waiting at the merge heads are discarded by a restart; the
-    // caller restarts only when no enabled module has one.
+    // A restart discards the records waiting at the merge heads, so the
+    // caller restarts only when no enabled module has one
     function void restart();
       last_time = start_time;
       for (int m = 0; m < NUM_MODULES; m++)
@@ -235,8 +235,8 @@ package prescott_model_pkg;
       merge();
     endfunction
 
-    // Value of a register, for the defined bits; status only where it is
-    // settled (every merge that can happen has happened)
+    // Value of a register in its defined bits. Status is exact only once
+    // every merge that can happen has happened.
     function logic [31:0] read(logic [11:0] address);
       logic [31:0] value;
       int term;

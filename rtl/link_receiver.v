@@ -10,7 +10,7 @@ module link_receiver (
     input  wire        scan_en,
     input  wire [15:0] link_data,
     input  wire        link_frame,
-    output wire        link_pause,
+    output reg         link_pause,
     output wire        ram_write,
     output wire [8:0]  ram_address,
     output wire [31:0] ram_channels,
@@ -63,9 +63,7 @@ module link_receiver (
     // before it acts as a synchronous reset of the control state. The core
     // reset leaves them inactive, so that a record may start on the fifth
     // beat after it. A second pair leaves the core reset asserted and holds
-    // only the pause, which must stay up while the link reset is held. It
-    // reaches the pin through one gate, so the pause falls on the second edge
-    // after a core reset, as the frame history does.
+    // only the pause, which must stay up while the link reset is held.
     always @(posedge lclk or negedge rst_n) begin
         if (!rst_n) begin
             link_reset_early <= 1'b0;
@@ -200,17 +198,13 @@ module link_receiver (
     wire [9:0] fill        = write_pointer - gray_to_binary(read_pointer_sync);
     wire       buffer_full = fill[9];
 
-    reg pause_level;
-
     always @(posedge lclk or negedge rst_n) begin
         if (!rst_n) begin
-            pause_level <= 1'b1;
+            link_pause <= 1'b1;
         end else begin
-            pause_level <= link_reset | buffer_full | (fill[8] & fill[7]);
+            link_pause <= link_reset | pause_hold | buffer_full | (fill[8] & fill[7]);
         end
     end
-
-    assign link_pause = pause_level | pause_hold;
 
     // ------------------------------------------------------------------------
     //  Write pipeline

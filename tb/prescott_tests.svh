@@ -1212,11 +1212,11 @@
         fork
           automatic int link = n;
           begin
-            repeat (2)
+            repeat (3)
               @(posedge pins.lclk[link]);
             #1;
             if (pins.link_pause[link] !== 1'b0)
-              fail($sformatf("link%0d_pause is 1 two edges after core_rst_n in test mode", link));
+              fail($sformatf("link%0d_pause is 1 three edges after core_rst_n in test mode", link));
           end
         join_none
       begin
@@ -1394,11 +1394,24 @@
     end_capture("window");
     expect_match_times('{1100, 2250, 3250}, "window");
 
+    // A timed-out event counts once at level 0 when level 0 needs two
+    set_level(0, 9'h001, 0, 0, 2);
+    set_level(1, 9'h002, 0, 100, 1);
+    begin_capture(32'h0, 4'b0001, 3'd1);
+    send_record(0, 1, 1000);
+    send_record(0, 1, 1010);
+    send_record(0, 1, 1200);
+    send_record(0, 1, 1210);
+    send_record(0, 2, 1250);
+    end_capture("count after a timeout");
+    expect_match_times('{1250}, "count after a timeout");
+
     // Large windows on every level: each level is entered at E and passed by
-    // an event at E + WINDOW. In the second capture one event comes at
-    // E + WINDOW + 1, times out, enters level 1 again from level 0, and the
-    // walk starts over from there.
-    for (int capture = 0; capture < 2; capture++) begin
+    // an event at E + WINDOW. In the later captures one event comes at
+    // E + WINDOW + 1 and times out. It is then evaluated at level 0, where it
+    // enters level 1 again in the second capture and fails the condition in
+    // the third, and the walk starts over from level 1.
+    for (int capture = 0; capture < 3; capture++) begin
       logic [31:0] windows [8];
       logic [31:0] stamp;
       int late;
@@ -1413,6 +1426,10 @@
       send_record(0, 1, stamp);
       for (int level = 1; level < 8 && level <= late; level++) begin
         stamp += windows[level] + (level == late ? 32'd1 : 32'd0);
+        send_record(0, level == late && capture == 2 ? 2 : 1, stamp);
+      end
+      if (capture == 2) begin
+        stamp += 32'd100;
         send_record(0, 1, stamp);
       end
       if (late < 8)
