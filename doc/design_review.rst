@@ -111,7 +111,7 @@ below. Runs are named as in the Prescott-CSE specification, section 11.1.
        never compared with each other.
      - High
      - At most one head is loaded per core cycle, lowest module first.
-     - workload
+     - ended, workload
    * - S3
      - The ended flag crosses to core_clk before the last record has passed
        the reader, so the merge treats the module as finished and emits
@@ -144,6 +144,10 @@ below. Runs are named as in the Prescott-CSE specification, section 11.1.
      - One valid bit per module for the previous vector, cleared by reset and
        restart. Edge bits without a valid previous slice never match.
      - coincident
+
+Each of S1 to S6 was also run against a copy of the RTL with its fix taken
+out (``make -f tb/bench.mk bench-variants``). The runs named above fail on
+every such copy, as do linkreset and ended on copies without the fixes of R7.
 
 3 Note on SRAM hold
 ===================
