@@ -21,6 +21,11 @@ set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 0.020 [all_outputs]
 set_load 0.020 [all_inputs]
 
+# The kit allows 2.5 ns of slew, which let placement leave long nets on
+# single-strength gates (2.15 ns on one read issue net, 0.54 ns of setup).
+# A limit of 1 ns makes placement buffer them.
+set_max_transition 1.0 [current_design]
+
 # ----------------------------------------------------------------------------
 #  Link crossings
 # ----------------------------------------------------------------------------
