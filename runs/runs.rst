@@ -1,0 +1,45 @@
+..
+   ============================================================================
+    runs.rst    Table of flow and sign-off runs
+   ============================================================================
+
+#############
+Run table
+#############
+
+Each run below was made from the commit given, with 8 threads. Slack is at
+the slow corner for setup and at the fast corner for hold, with scan_en and
+test_mode at 0. Runs up to placement have ideal clocks and placement
+parasitics. A dash marks a figure that the stage does not give.
+
+=======  ========  ======  =========  ========  =========  ========  ========  =====  ===========
+Run      Commit    Stage   core WNS   lclk WNS  reg WNS    TNS       Hold WNS  DRC    Cell area
+=======  ========  ======  =========  ========  =========  ========  ========  =====  ===========
+syn1     0bfd2b1   synth   ..         ..        ..         ..        ..        ..     643,125
+place1   bf16993   place   +0.277     +0.915    +9.26      0.00      -0.67     ..     768,101
+syn2     53b3f12   synth   ..         ..        ..         ..        ..        ..     654,048
+place2   53b3f12   place   -0.189     +0.915    +9.248     -0.48     -0.67     ..     785,133
+place3   2680419   place   +0.421     +0.914    +9.223     0.00      -0.66     ..     825,456
+place4   888acf7   place   +0.331     +0.911    +9.278     0.00      -0.68     ..     ..
+place5   69bcd60   place   -0.544     +0.910    +9.287     -1.33     -0.67     ..     ..
+place6   0af6dc9   place   +0.326     +0.908    +9.817     0.00      -0.68     ..     833,425
+=======  ========  ======  =========  ========  =========  ========  ========  =====  ===========
+
+Cell area is in um2: after synthesis without buffers for the synthesis runs,
+and after scan replacement (place3 also with the tie cells of the floorplan)
+for the placement runs. Slack is in ns. Global-route overflow is not given
+before the first routing run.
+
+Notes on the runs:
+
+- syn1 was the first synthesis of the full RTL at 8 terms: 33,144 cells
+  without synthesis buffers.
+- syn2 synthesized 6, 7, 8 and 9 terms after the clock gates were added, and
+  set NUM_TERMS to 9 (31,477 cells). The specification's sizing section
+  holds the sweep.
+- place2 ran 1 point above the 53% utilization because of tie cells, which
+  place3 corrects (record place3).
+- place5 left a read-issue net of u_reader0 on a single-strength gate at
+  2.15 ns of slew, since the kit's limit is 2.5 ns. place6 adds a 1 ns slew
+  limit to the constraints and places the same RTL with every clock met
+  (record place6).
