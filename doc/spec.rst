@@ -315,6 +315,28 @@ the figures are as follows:
 The exact outline is fixed at RTL freeze from the measured cell area with the
 same formula, and it then joins the specification's limits.
 
+The RTL is frozen at commit 69bcd60. Later RTL changes need a reason from a
+report, a review or a failing test. The outline of the frozen RTL (run
+place6) follows from the figures below. The cell area counts each flip-flop
+at its scan size and the tie cells that the floorplan step gives each tie
+load, and leaves out the buffers that synthesis inserts.
+
+================================  ==============
+Figure                            Value
+================================  ==============
+Cells without synthesis buffers   31,609
+Flip-flops                        9,138
+Cell area after scan (um2)        833,425
+SRAM area (um2)                   1,205,201
+Core area (um2)                   3,846,386
+Core (um)                         1598 x 2407
+Die (um)                          1618 x 2427
+Die area (um2)                    3,926,886
+================================  ==============
+
+The die width is rounded to 2 um, and the core lies 10 um inside the die on
+every side.
+
 4.2 Receiver strip and macro column
 -----------------------------------
 
@@ -656,13 +678,14 @@ domains, so no lockup latches are needed. The chains are assigned as follows.
 =========  ===========  ====================
 Chains     Clock        Flip-flops per chain
 =========  ===========  ====================
-0 to 7     core_clk     1,023 or 1,024
-8 to 11    lclk0..3     186, one link each
+0 to 7     core_clk     1,033 to 1,038
+8 to 11    lclk0..3     188, one link each
 12         reg_clk      87, register port
 =========  ===========  ====================
 
-The counts are those of the placed design at 9 terms (run place3), 9,022
-flip-flops in all.
+The counts are those of the placed design of the frozen RTL (run place6),
+9,138 flip-flops in all. The plan's 850 flip-flops a core chain was set for
+8 terms, and 9 terms with their word strobes raise it to about 1,040.
 
 No chain ends on the first stage of a synchronizer. That stage samples another
 domain during capture and can go metastable, and at the end of a chain it
