@@ -14,14 +14,14 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 SDC = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route finish check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth floorplan place cts route finish eco eco-install signoff check-floorplan check-floorplan-bad early FORCE
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
 place:     $(RESULTS)/3_place.odb
 cts:       $(RESULTS)/4_cts.odb
 route:     $(RESULTS)/5_route.odb
-finish:    $(RESULTS)/6_final.odb
+finish:    $(RESULTS)/6_final.gds
 
 # ============================================================================
 #  Stage inputs
@@ -33,8 +33,8 @@ synth_INPUTS     = flow/config.mk $(VERILOG_FILES) $(SDC)
 floorplan_INPUTS = flow/config.mk flow/outline.tcl flow/scan_replace.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 place_INPUTS     = flow/config.mk flow/scan_stitch.tcl
-cts_INPUTS       = flow/config.mk flow/post_cts.tcl $(SDC)
-route_INPUTS     = flow/config.mk
+cts_INPUTS       = flow/config.mk flow/clock_common.tcl flow/clock_trunk.tcl flow/post_cts.tcl $(SDC)
+route_INPUTS     = flow/config.mk flow/global_route.tcl
 finish_INPUTS    = flow/config.mk
 
 $(STAMPS)/%.sum: FORCE
@@ -65,6 +65,36 @@ $(RESULTS)/5_route.odb: $(RESULTS)/4_cts.odb $(STAMPS)/route.sum
 $(RESULTS)/6_final.odb: $(RESULTS)/5_route.odb $(STAMPS)/finish.sum
 	$(ORFS) do-finish
 
+$(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
+	$(ORFS) do-gds
+
+# ============================================================================
+#  Routed ECO and sign-off
+# ============================================================================
+
+# An ECO round repairs the routed database against the parasitics of the
+# last sign-off run, in the flow variant eco. eco-install then puts its
+# results where sign-off reads them and keeps the routed ones as 6_0_routed.
+ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/prescott/eco
+ECO_SPEF   ?= $(WORK_HOME)/signoff/parasitics
+FINAL      := odb gds v sdc def spef
+
+eco: $(RESULTS)/6_final.odb flow/eco.tcl
+	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
+	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
+	ECO_SPEF=$(abspath $(ECO_SPEF)) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+
+eco-install:
+	for kind in $(FINAL); do \
+	    test -e $(RESULTS)/6_0_routed.$$kind || cp $(RESULTS)/6_final.$$kind $(RESULTS)/6_0_routed.$$kind; \
+	    cp $(ECO_RESULTS)/6_final.$$kind $(RESULTS)/6_final.$$kind; \
+	done
+
+signoff:
+	signoff run signoff/prescott.toml -D work=$(notdir $(WORK_HOME)) --out $(WORK_HOME)/signoff -j $(NUM_CORES)
+
 # ============================================================================
 #  Checks
 # ============================================================================
@@ -81,3 +111,5 @@ check-floorplan-bad: $(RESULTS)/3_place.odb
 
 early: $(RESULTS)/3_place.odb
 	signoff run signoff/prescott.toml --early $(RESULTS)/3_place.odb
+
+include scripts/checks.mk

@@ -74,13 +74,26 @@ export SETUP_SLACK_MARGIN   = 0.0
 #  Clock tree
 # ============================================================================
 
+# PRE_CTS_TCL holds the SRAM clock pins back from the tree builder, and
+# POST_CTS_TCL hangs them on the tree ahead of their flip-flops. With
+# PRESCOTT_CLOCK_TRUNK at 1 it also places the core_clk trunk and the lclkN
+# branches and hands the builder its own arguments (CTS_ARGS). That trunk
+# left the gated branches unbalanced (core_clk skew 2.1 ns, insertion up to
+# 3.6 ns), so the stock tree is built from the ports.
+export PRE_CTS_TCL            = $(FLOW_DIR)/clock_trunk.tcl
+export PRESCOTT_CLOCK_TRUNK   = 0
 export CTS_CLUSTER_SIZE       = 8
-export CTS_BUF_DISTANCE       = 100
+export CTS_BUF_DISTANCE       = 200
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(FLOW_DIR)/post_cts.tcl
 
 # ============================================================================
 #  Routing and finishing
 # ============================================================================
+
+export PRE_GLOBAL_ROUTE_TCL         = $(FLOW_DIR)/global_route.tcl
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
+export DETAILED_ROUTE_END_ITERATION = 40
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8

@@ -1,0 +1,169 @@
+# ============================================================================
+#  clock_common.tcl    Netlist walks shared by the clock tree hooks
+# ============================================================================
+
+set ::sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
+
+proc centre {inst} {
+    set box [$inst getBBox]
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+proc is_gate {inst} {
+    return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
+}
+
+proc is_buffer {inst} {
+    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
+}
+
+proc loads_of {net} {
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    return $loads
+}
+
+proc driver_of {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} { return $iterm }
+    }
+    return ""
+}
+
+# The net that a clock port's sinks hang on, behind an input buffer
+proc clock_net {port} {
+    set net [[[ord::get_db_block] findBTerm $port] getNet]
+    set loads [loads_of $net]
+    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
+        return [[[[lindex $loads 0] getInst] findITerm X] getNet]
+    }
+    return $net
+}
+
+# A buffer placed on the row grid near x, y, driven by input. Returns the
+# new net that it drives, named after the instance.
+proc place_buffer {name cell x y input} {
+    set block [ord::get_db_block]
+    set core  [$block getCoreArea]
+    set site  [[lindex [$block getRows] 0] getSite]
+    set step_x [$site getWidth]
+    set step_y [$site getHeight]
+
+    set master [[ord::get_db] findMaster $cell]
+    set inst [odb::dbInst_create $block $master $name]
+    set x [expr {$x - [$master getWidth] / 2}]
+    set x [expr {[$core xMin] + ($x - [$core xMin]) / $step_x * $step_x}]
+    set y [expr {[$core yMin] + ($y - [$core yMin]) / $step_y * $step_y}]
+    $inst setLocation $x $y
+    $inst setPlacementStatus PLACED
+
+    set net [odb::dbNet_create $block ${name}_clock]
+    $net setSigType CLOCK
+    [$inst findITerm A] connect $input
+    [$inst findITerm X] connect $net
+    return $net
+}
+
+# Register and macro clock pins behind a clock port, through buffers,
+# inverters and clock gates
+proc clock_sinks {port} {
+    set sinks {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            set master [[$inst getMaster] getName]
+            if {[is_buffer $inst]} {
+                lappend nets [[$inst findITerm X] getNet]
+            } elseif {[string match sg13g2_inv_* $master]} {
+                lappend nets [[$inst findITerm Y] getNet]
+            } elseif {[is_gate $inst]} {
+                lappend nets [[$inst findITerm GCLK] getNet]
+            } else {
+                lappend sinks $iterm
+            }
+        }
+    }
+    return $sinks
+}
+
+# Clock pins of the flip-flops that launch into or capture from a macro's
+# pins, through buffers
+proc register_clocks {inst patterns} {
+    set clocks {}
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net eq "NULL"} continue
+        set name [[$iterm getMTerm] getName]
+        set match 0
+        foreach pattern $patterns { if {[string match $pattern $name]} { set match 1 } }
+        if {!$match} continue
+
+        if {[$iterm isInputSignal]} {
+            set driver [driver_of $net]
+            while {$driver ne "" && [is_buffer [$driver getInst]]} {
+                set driver [driver_of [[[$driver getInst] findITerm A] getNet]]
+            }
+            if {$driver ne "" && [[[$driver getInst] getMaster] isSequential]} {
+                lappend clocks [[$driver getInst] findITerm CLK]
+            }
+        } else {
+            set nets [list $net]
+            while {[llength $nets] > 0} {
+                set nets [lassign $nets next]
+                foreach load [loads_of $next] {
+                    set load_inst [$load getInst]
+                    if {[is_buffer $load_inst]} {
+                        lappend nets [[$load_inst findITerm X] getNet]
+                    } elseif {[[$load_inst getMaster] isSequential]} {
+                        lappend clocks [$load_inst findITerm CLK]
+                    }
+                }
+            }
+        }
+    }
+    return [lsort -unique $clocks]
+}
+
+proc arrival {iterm} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_max_rise]
+}
+
+proc mean_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms { set sum [expr {$sum + [arrival $iterm]}] }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+# Insertion and skew over each clock's registers, and each macro clock pin's
+# lead on the registers at its pins
+proc report_clock_tree {} {
+    foreach port {core_clk lclk0 lclk1 lclk2 lclk3 reg_clk} {
+        set arrivals {}
+        foreach iterm [clock_sinks $port] {
+            if {[[[$iterm getInst] getMaster] isBlock]} continue
+            lappend arrivals [arrival $iterm]
+        }
+        set arrivals [lsort -real $arrivals]
+        puts [format "Clock: %-8s %5d registers  insertion %.3f to %.3f ns  skew %.3f ns" $port \
+            [llength $arrivals] [lindex $arrivals 0] [lindex $arrivals end] \
+            [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]]
+    }
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} continue
+        foreach {pin patterns} {A_CLK {A_ADDR* A_DIN* A_MEN A_WEN} B_CLK {B_ADDR* B_MEN B_REN B_DOUT*}} {
+            set registers [register_clocks $inst $patterns]
+            set pin_arrival [arrival [$inst findITerm $pin]]
+            set leads {}
+            foreach register $registers { lappend leads [expr {[arrival $register] - $pin_arrival}] }
+            set leads [lsort -real $leads]
+            puts [format "Clock: %-26s %-5s %.3f ns, ahead of %2d registers by %.3f to %.3f ns" \
+                [$inst getName] $pin $pin_arrival [llength $registers] [lindex $leads 0] [lindex $leads end]]
+        }
+    }
+}
