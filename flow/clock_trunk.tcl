@@ -1,5 +1,5 @@
 # ============================================================================
-#  clock_trunk.tcl    Placed clock trunks ahead of the tree builder
+#  clock_trunk.tcl    SRAM clock pins and trunks ahead of the tree builder
 # ============================================================================
 
 source [file join [file dirname [info script]] clock_common.tcl]

@@ -2,6 +2,8 @@
 #  eco.tcl    Timing repair on the routed database
 # ============================================================================
 
+# The flow's SDC keeps scan_en and test_mode at 0 from global routing on,
+# so the repair sees the functional mode.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -85,9 +87,5 @@ check_antennas
 filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement
-
-estimate_parasitics -global_routing
-report_worst_slack -max
-report_worst_slack -min
 
 write_db $::env(RESULTS_DIR)/6_1_fill.odb

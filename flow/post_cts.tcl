@@ -30,7 +30,7 @@ proc tree_nets {port} {
         set nets [lassign $nets net]
         if {$net eq "NULL"} continue
         set driver [driver_of $net]
-        if {$driver ne "" && ![string match *_clk [[$driver getInst] getName]]} {
+        if {$driver ne "" && ![string match *_u_sram_?_clk [[$driver getInst] getName]]} {
             lappend found $net
         }
         foreach iterm [loads_of $net] {
