@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 SDC = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route finish eco eco-install signoff check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth floorplan place cts route finish eco eco-install signoff own-checks picture check-floorplan check-floorplan-bad early FORCE
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -92,8 +92,22 @@ eco-install:
 	    cp $(ECO_RESULTS)/6_final.$$kind $(RESULTS)/6_final.$$kind; \
 	done
 
-signoff:
-	signoff run signoff/prescott.toml -D work=$(notdir $(WORK_HOME)) --out $(WORK_HOME)/signoff -j $(NUM_CORES)
+# The sign-off run and the own checks each run to the end, and the target
+# fails if either failed.
+FINAL_DB = $(RESULTS)/6_final
+
+signoff: $(FINAL_DB).gds
+	status=0; \
+	signoff run signoff/prescott.toml -D work=$(notdir $(WORK_HOME)) --out $(WORK_HOME)/signoff -j $(NUM_CORES) || status=1; \
+	$(MAKE) --no-print-directory own-checks || status=1; \
+	exit $$status
+
+own-checks: $(FINAL_DB).gds
+	status=0; \
+	for check in check-utilization check-four-state check-scan check-clocks check-lanes; do \
+	    $(MAKE) --no-print-directory $$check SCAN_ODB=$(FINAL_DB).odb CLOCK_ODB=$(FINAL_DB).odb \
+	        FOUR_STATE_NETLIST=$(FINAL_DB).v || status=1; \
+	done; exit $$status
 
 # ============================================================================
 #  Checks
@@ -110,6 +124,14 @@ check-floorplan-bad: $(RESULTS)/3_place.odb
 	! CHECK_ODB=build/flow/cases/damaged.odb CHECK_CONFIG=flow/config.mk openroad -exit -no_splash -no_init scripts/check_floorplan.tcl
 
 early: $(RESULTS)/3_place.odb
-	signoff run signoff/prescott.toml --early $(RESULTS)/3_place.odb
+	signoff run signoff/prescott.toml --early $(RESULTS)/3_place.odb --out $(WORK_HOME)/early
+
+# ============================================================================
+#  Layout picture
+# ============================================================================
+
+picture: $(RESULTS)/6_final.gds
+	PICTURE_GDS=$(RESULTS)/6_final.gds PICTURE_PNG=runs/layout.png \
+	    PICTURE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PYTHON_EXE) scripts/layout_picture.py
 
 include scripts/checks.mk

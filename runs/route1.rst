@@ -89,8 +89,37 @@ overflow: Metal2 43%, Metal3 33%, Metal4 26% and Metal5 10% used, 5.22 m of
 wire. Detailed routing went from 27,046 violations to none in eight
 iterations (43 minutes on 8 threads).
 
-4 Results
+4 Routed ECO
+============
+
+``make eco`` read sign-off's slow and fast parasitics into the routed
+database of route1, repaired setup and then hold in the functional mode, and
+routed the 610 nets on new, resized or moved cells again (flow/eco.tcl), in
+the flow variant eco. ``make eco-install`` copied its results over
+6_final.* and kept the routed ones as 6_0_routed.*. The round took 54
+minutes beside the sign-off run.
+
+=====================================  ============  ============
+Figure                                 Before        After
+=====================================  ============  ============
+Setup WNS, sign-off parasitics (ns)    -2.146        -0.344
+Violating setup endpoints              93            1
+Hold WNS (ns)                          -0.044        +0.050
+Cells resized, hold buffers added      ..            103, 185
+Router violations                      0             0
+=====================================  ============  ============
+
+The figures after the round are the repair's own, with sign-off's
+parasitics on the nets that were not routed again. The one endpoint left is ``g_term[2].u_term.hit``, reached from
+``u_state.previous_present[0]`` through an sg13g2_inv_1 that drives 0.23 pF
+at a 1.17 ns slew, which repair_timing could not rebuffer (RSZ-0075).
+
+5 Results
 =========
+
+Setup is the worst over the flow's corners and hold the worst over them,
+from the flow's own reports (placement or global-route parasitics up to
+global routing, the flow's extraction after it).
 
 =================  ==========  ===============  =========  ========  =====  ===========
 Stage              Runtime     Setup WNS/TNS    Hold WNS   Overflow  DRC    Utilization
@@ -98,16 +127,22 @@ Stage              Runtime     Setup WNS/TNS    Hold WNS   Overflow  DRC    Util
 Placement (copy)   ..          0.00 / 0.00      -0.66      ..        ..     54.7%
 Clock tree         8:54        -0.661 / ..      +0.050     ..        ..     58.9%
 Global route       10:46       -0.353 / -1.79   +0.012     0         ..     59.4%
-Detailed route     TBD         ..               ..         ..        0      ..
-Finish             TBD         TBD              TBD        ..        ..     TBD
+Detailed route     1:14:41     ..               ..         ..        0      ..
+Finish             6:17        -1.391 / -14.6   -0.043     ..        0      59.4%
+ECO and finish     about 54 m  -0.144 / -0.14   +0.040     ..        0      59.4%
 =================  ==========  ===============  =========  ========  =====  ===========
 
-5 Open items
+Detailed routing includes two rounds of antenna repair (47, then 1
+violation). The GDS is 6_final.gds, and runs/layout.png was drawn from it by
+KLayout (LayoutView, one level of hierarchy).
+
+6 Open items
 ============
 
 - The placed core_clk trunk and the channel branches are not built, and
   core_clk misses the insertion limit of 2.7 ns and the skew limit of
   0.6 ns (section 1).
-- The clock gate enables of the pattern terms miss setup (section 2).
+- One setup endpoint misses after the ECO (section 4), and the data slew
+  limit of 1 ns, which the SDC gained after place3, is not met.
 - The placement predates the RTL of 0cd5fec, so the routed netlist is not
   that of the current RTL.
