@@ -10,20 +10,30 @@ Run table
 Each run below was made from the commit given, with 8 threads. Slack is at
 the slow corner for setup and at the fast corner for hold, with scan_en and
 test_mode at 0. Runs up to placement have ideal clocks and placement
-parasitics. A dash marks a figure that the stage does not give.
+parasitics. Two dots mark a figure that the stage does not give.
 
-=======  ========  ======  =========  ========  =========  ========  ========  =====  ===========
-Run      Commit    Stage   core WNS   lclk WNS  reg WNS    TNS       Hold WNS  DRC    Cell area
-=======  ========  ======  =========  ========  =========  ========  ========  =====  ===========
-syn1     0bfd2b1   synth   ..         ..        ..         ..        ..        ..     643,125
-place1   bf16993   place   +0.277     +0.915    +9.26      0.00      -0.67     ..     768,101
-syn2     53b3f12   synth   ..         ..        ..         ..        ..        ..     654,048
-place2   53b3f12   place   -0.189     +0.915    +9.248     -0.48     -0.67     ..     785,133
-place3   2680419   place   +0.421     +0.914    +9.223     0.00      -0.66     ..     825,456
-place4   888acf7   place   +0.331     +0.911    +9.278     0.00      -0.68     ..     ..
-place5   69bcd60   place   -0.544     +0.910    +9.287     -1.33     -0.67     ..     ..
-place6   0af6dc9   place   +0.326     +0.908    +9.817     0.00      -0.68     ..     833,425
-=======  ========  ======  =========  ========  =========  ========  ========  =====  ===========
+========  ========  ======  =========  ========  =========  ========  ========  =====  ===========
+Run       Commit    Stage   core WNS   lclk WNS  reg WNS    TNS       Hold WNS  DRC    Cell area
+========  ========  ======  =========  ========  =========  ========  ========  =====  ===========
+syn1      0bfd2b1   synth   ..         ..        ..         ..        ..        ..     643,125
+place1    bf16993   place   +0.277     +0.915    +9.26      0.00      -0.67     ..     768,101
+syn2      53b3f12   synth   ..         ..        ..         ..        ..        ..     654,048
+place2    53b3f12   place   -0.189     +0.915    +9.248     -0.48     -0.67     ..     785,133
+place3    2680419   place   +0.421     +0.914    +9.223     0.00      -0.66     ..     825,456
+place4    888acf7   place   +0.331     +0.911    +9.278     0.00      -0.68     ..     ..
+place5    69bcd60   place   -0.544     +0.910    +9.287     -1.33     -0.67     ..     ..
+place6    0af6dc9   place   +0.326     +0.908    +9.817     0.00      -0.68     ..     833,425
+route1    b66e425   route   -1.391     ..        ..         -14.6     -0.043    0      ..
+signoff1  b66e425   full    -2.146     ..        ..         -49.8     -0.044    0      ..
+route2    b66e425   route   -0.841     +1.963    +9.794     -2.27     -0.168    0      ..
+signoff2  dd09ac9   full    -1.331     ..        ..         -5.63     -0.107    ..     ..
+========  ========  ======  =========  ========  =========  ========  ========  =====  ===========
+
+Runs route1 and route2 are timed with the flow's parasitics, and the full
+sign-off runs signoff1 and signoff2 with their own.
+route1 placed the netlist of place3, and route2 that of place6, the frozen
+RTL. Global routing had no overflow in either. A full run's WNS is the worst
+over every clock.
 
 Cell area is in um2: after synthesis without buffers for the synthesis runs,
 and after scan replacement (place3 also with the tie cells of the floorplan)
