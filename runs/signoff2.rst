@@ -17,8 +17,9 @@ corners were run.
 
 The checks below passed: lock, design, size, structure, placement, bench,
 coverage, antenna, equiv, crossings, grid, macros, parasitics, corners,
-power, exceptions, constrained, sdc, routing, rtl, lvs, ir (0.11% static drop
-on VDD) and mutants. frozen and rebuilt had nothing to judge. The failing
+power, exceptions, constrained, sdc, routing, rtl, lvs, ir (0.15% static
+drop), mutants, drc and goals. frozen, rebuilt, levels and faults had nothing
+to judge. The failing
 checks and their worst items are these::
 
     FAIL  electrical   6 of 19 items passed, 767 s
@@ -57,5 +58,31 @@ Every failing item has its row in signoff/pending.
 =================
 
 The routed ECO of ``make eco``, which repairs setup and hold against the
-parasitics of this run, is not part of this run. drc, goals and record ran
-last and are given in section 4 when they end.
+parasitics of this run, is not part of this run.
+
+4 Verdict
+=========
+
+The run took 89 minutes, 5,310 s of them in drc, and ended SIGNOFF FAIL:
+25 checks passed, and gatesim, slack, clocks, electrical and record failed
+(frozen, rebuilt, levels and faults had nothing to judge). drc passed with no
+violation, and goals passed with the merge rate. electrical also failed
+port_buffers, on 14 scan ports that meet logic with no buffer. record wants
+a row in runs/signoff.csv, which is written by a run with ``--record``.
+
+The run's main figures are these.
+
+===========================  =============
+Figure                       Value
+===========================  =============
+Setup slack, worst (ns)      -1.331
+Hold slack, worst (ns)       -0.107
+Clock latency (ns)           2.219
+Clock skew (ns)              0.787
+Port skew (ns)               0.345
+Clock slew (ps)              233.5
+Power (mW)                   30.8
+Static IR drop               0.15%
+DRC violations               0
+Placed cells                 50,461
+===========================  =============
