@@ -26,7 +26,8 @@ place6    0af6dc9   place   +0.326     +0.908    +9.817     0.00      -0.68     
 route1    b66e425   route   -1.391     ..        ..         -14.6     -0.043    0      ..
 signoff1  b66e425   full    -2.146     ..        ..         -49.8     -0.044    0      ..
 route2    b66e425   route   -0.841     +1.963    +9.794     -2.27     -0.168    0      ..
-signoff2  dd09ac9   full    -1.331     ..        ..         -5.63     -0.107    ..     ..
+signoff2  dd09ac9   full    -1.331     ..        ..         -5.63     -0.107    0      ..
+eco2      dd09ac9   eco     +0.225     +1.963    +9.809     0.00      +0.001    0      ..
 ========  ========  ======  =========  ========  =========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
