@@ -102,3 +102,10 @@ load_ff = 20.0
 [[goal]]
 figure = "bench_merge_mrecords_per_s"
 min    = 120.0
+
+# Outline at RTL freeze: 1618 x 2427 um (west edge 1.5 times the north edge),
+# from 53% starting utilization of cells after scan and the eight SRAMs;
+# the bound is that die area rounded up to 1,000 um2
+[[goal]]
+figure = "die_area_um2"
+max    = 3927000
