@@ -197,3 +197,12 @@ in the RTL. Each was fixed at its cause, and the run that found it now passes.
      - Each term registers its word strobes, and the write lands one cycle
        later while the register port still holds the data.
      - Clock tree run
+   * - B5
+     - At sign-off of the routed frozen RTL the term hits missed setup by
+       1.331 ns on 10 endpoints. Each valid bit of the previous vector
+       drove 32 compare bits in each of nine terms, 288 loads behind one
+       flip-flop.
+     - Each term has its own copy of the four valid bits, loaded on the
+       clock of the previous vector, so each copy drives 32 loads. The
+       copies are kept apart in synthesis.
+     - signoff2

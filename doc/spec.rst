@@ -287,7 +287,9 @@ vector of the previous event for edges. One valid bit per module marks that
 the module's previous slice comes from an earlier event since the last
 restart. Reset and restart clear the valid bits, and the edge bits of a module
 without a valid previous slice never match, so the first record of a module
-produces no edge.
+produces no edge. Each term has its own copy of the four valid bits, loaded
+together with the previous vector, so that no flip-flop drives the compare
+bits of every term.
 
 Each pattern term holds its VALUE, MASK and EDGE registers beside its compare
 and registers one hit bit per event. The sequencer has eight levels of term
@@ -336,6 +338,13 @@ Die area (um2)                    3,926,886
 
 The die width is rounded to 2 um, and the core lies 10 um inside the die on
 every side.
+
+One change was made after the freeze. Sign-off of the routed design (run
+signoff2) found the term hits 1.331 ns short of setup, because one set of
+valid bits drove the compare of all nine terms. Each term now has its own
+copy of the valid bits, which adds 32 flip-flops (9,170 in all) and leaves the
+outline as it is. The Gray decoding of the read buffers and the link
+receivers was moved into one module at the same time.
 
 4.2 Receiver strip and macro column
 -----------------------------------

@@ -28,17 +28,6 @@ module buffer_reader (
 
     localparam QUEUE_DEPTH = 5;
 
-    function [9:0] gray_to_binary;
-        input [9:0] gray;
-        integer i;
-        begin
-            gray_to_binary[9] = gray[9];
-            for (i = 8; i >= 0; i = i - 1) begin
-                gray_to_binary[i] = gray_to_binary[i + 1] ^ gray[i];
-            end
-        end
-    endfunction
-
     // ------------------------------------------------------------------------
     //  Crossings from the link side
     // ------------------------------------------------------------------------
@@ -67,13 +56,20 @@ module buffer_reader (
         .sync_out (overflow_seen)
     );
 
+    wire [9:0] write_pointer_binary;
+
+    gray_decode #(.WIDTH(10)) u_write_pointer_decode (
+        .gray   (write_pointer_sync),
+        .binary (write_pointer_binary)
+    );
+
     reg [9:0] write_pointer;
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
             write_pointer <= 10'd0;
         end else begin
-            write_pointer <= gray_to_binary(write_pointer_sync);
+            write_pointer <= write_pointer_binary;
         end
     end
 

@@ -21,17 +21,6 @@ module link_receiver (
     output wire        overflow
 );
 
-    function [9:0] gray_to_binary;
-        input [9:0] gray;
-        integer i;
-        begin
-            gray_to_binary[9] = gray[9];
-            for (i = 8; i >= 0; i = i - 1) begin
-                gray_to_binary[i] = gray_to_binary[i + 1] ^ gray[i];
-            end
-        end
-    endfunction
-
     // ------------------------------------------------------------------------
     //  Resets
     // ------------------------------------------------------------------------
@@ -194,8 +183,15 @@ module link_receiver (
         .sync_out (read_pointer_sync)
     );
 
+    wire [9:0] read_pointer_binary;
+
+    gray_decode #(.WIDTH(10)) u_read_pointer_decode (
+        .gray   (read_pointer_sync),
+        .binary (read_pointer_binary)
+    );
+
     // The fill never exceeds 512, so bit 9 alone marks a full buffer
-    wire [9:0] fill        = write_pointer - gray_to_binary(read_pointer_sync);
+    wire [9:0] fill        = write_pointer - read_pointer_binary;
     wire       buffer_full = fill[9];
 
     always @(posedge lclk or negedge rst_n) begin

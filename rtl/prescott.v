@@ -94,7 +94,7 @@ module prescott #(
     wire [3:0]              event_modules;
     wire [127:0]            current;
     wire [127:0]            previous;
-    wire [3:0]              previous_valid;
+    wire [4*NUM_TERMS-1:0]  previous_valid;
 
     wire [NUM_TERMS-1:0]    term_hits;
     wire [NUM_TERMS-1:0]    term_write;
@@ -469,7 +469,9 @@ module prescott #(
         .head_valid      (head_valid)
     );
 
-    state_vector u_state (
+    state_vector #(
+        .NUM_TERMS (NUM_TERMS)
+    ) u_state (
         .clk             (core_clk),
         .rst_n           (core_reset_n),
         .scan_en         (scan_en),
@@ -505,7 +507,7 @@ module prescott #(
                 .config_read    (term_read[32*i +: 32]),
                 .current        (current),
                 .previous       (previous),
-                .previous_valid (previous_valid),
+                .previous_valid (previous_valid[4*i +: 4]),
                 .hit            (term_hits[i])
             );
         end

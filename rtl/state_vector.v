@@ -2,7 +2,9 @@
 //  state_vector.v    Channel state of all modules, grouped into events
 // ============================================================================
 
-module state_vector (
+module state_vector #(
+    parameter NUM_TERMS = 9
+) (
     input  wire         clk,
     input  wire         rst_n,
     input  wire         scan_en,
@@ -17,7 +19,7 @@ module state_vector (
     output reg  [3:0]   event_modules,
     output wire [127:0] current,
     output wire [127:0] previous,
-    output wire [3:0]   previous_valid
+    output wire [4*NUM_TERMS-1:0] previous_valid
 );
 
     // Each slice is loaded on its own gated clock, which Verilator reports as
@@ -27,13 +29,11 @@ module state_vector (
     // verilator lint_on MULTIDRIVEN
 
     reg  [127:0] previous_vector;
-    reg  [3:0]   previous_present;
     reg  [3:0]   seen;
     reg          event_open;
 
     assign current        = current_vector;
     assign previous       = previous_vector;
-    assign previous_valid = previous_present;
 
     // ------------------------------------------------------------------------
     //  Record decode
@@ -86,16 +86,37 @@ module state_vector (
 
     always @(posedge previous_clock or negedge rst_n) begin
         if (!rst_n) begin
-            previous_vector  <= 128'd0;
-            previous_present <= 4'd0;
+            previous_vector <= 128'd0;
         end else if (restart) begin
-            previous_vector  <= 128'd0;
-            previous_present <= 4'd0;
+            previous_vector <= 128'd0;
         end else begin
-            previous_vector  <= current_vector;
-            previous_present <= seen;
+            previous_vector <= current_vector;
         end
     end
+
+    // Each term gets its own copy of the valid bits, because one set would
+    // drive 32 compare bits in every term. The copies are kept, or synthesis
+    // merges them back into one.
+    genvar t;
+
+    generate
+        for (t = 0; t < NUM_TERMS; t = t + 1) begin : g_term_valid
+            reg [3:0] previous_present;
+
+            (* keep *)
+            always @(posedge previous_clock or negedge rst_n) begin
+                if (!rst_n) begin
+                    previous_present <= 4'd0;
+                end else if (restart) begin
+                    previous_present <= 4'd0;
+                end else begin
+                    previous_present <= seen;
+                end
+            end
+
+            assign previous_valid[4*t +: 4] = previous_present;
+        end
+    endgenerate
 
     always @(posedge clk or negedge rst_n) begin
         if (!rst_n) begin
