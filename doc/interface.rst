@@ -228,13 +228,42 @@ used.
 -----------
 
 Writing CONTROL with RESTART = 1 prepares the engine for a new capture in one
-core cycle: T is loaded from START_TIME, the ended flags are cleared, records
-waiting at the merge heads are discarded, the state vector and its valid bits
-are cleared, the sequencer returns to level 0 with a count of 0, and the
-counters RECORD_COUNT and MATCH_COUNT and the match sequence number are
-cleared. Records in the buffers and in the prefetch queues are kept and are
-merged after the restart. A restart is meant for an engine whose modules have
-all finished. The configuration registers keep their values.
+core cycle, the restart cycle. T is loaded from START_TIME, the ended flags
+are cleared, the state vector and its valid bits are cleared, and the
+sequencer returns to level 0 with a count of 0. RECORD_COUNT, MATCH_COUNT and
+the match sequence number are cleared, and from then on they count only the
+records merged and the matches decided after the restart. The configuration
+registers keep their values.
+
+A restart is meant for an engine whose modules have all finished, and it then
+meets no record. A restart that meets records on their way through the engine
+treats each record as given in the table below. No record leaves the merge in
+the restart cycle, and the sequencer decides an event in the third core cycle
+after the event's last record leaves the merge.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - Record at the restart
+     - Outcome
+   * - In a buffer, being read from one, or in a prefetch queue
+     - Kept, and merged after the restart in the order of its module
+   * - Waiting at a merge head
+     - Discarded
+   * - Left the merge in one of the three cycles before the restart cycle
+     - Discarded, together with the other records of its event
+   * - Left the merge earlier, its event decided
+     - Its match word, if any, is delivered after the restart with the
+       SEQUENCE of the old capture
+
+A discarded record is neither counted nor evaluated, and no event is evaluated
+on a vector in which only some of its records were applied. While the merge
+takes one record in every cycle, a restart therefore discards the record at
+every head and the three records that left the merge last. The words of the
+old capture come first on the match stream, and the first word of the new
+capture has SEQUENCE 0. An end marker that reaches the core in the restart
+cycle counts for the new capture.
 
 5 Register port
 ===============

@@ -298,6 +298,59 @@ level when the level is entered, so that the level decision of S1 fits in one
 cycle. The exact rules are in the interface specification, sections 4.2 to
 4.4, and the restart in section 4.5.
 
+3.6 Restart
+-----------
+
+The register file raises the restart for one core cycle, called R here, on
+the edge that loads the other CONTROL fields, and holds RUN low in R. The
+merge therefore chooses no record and loads no head in R, and no record leaves
+a prefetch queue. The table below gives what the edge at the end of R does to
+each stage of section 2.1, named as in section 2.4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 36 46
+
+   * - Stage
+     - Content in R
+     - At the end of R
+   * - Buffers, R0 to R2
+     - Records not yet at a head, reads in flight
+     - Kept. The reads complete into the prefetch queues.
+   * - Heads
+     - One record of each enabled module
+     - Cleared, and T is loaded from START_TIME. The order matrix is left as
+       it is, because each row is computed again when its head is loaded.
+   * - M2
+     - Record chosen in R-1
+     - Not applied to the state vector and not counted
+   * - T1
+     - Event flag of the record chosen in R-2
+     - Dropped. Both vectors, the valid bits and the open event are cleared.
+   * - T2
+     - Term hits of the record chosen in R-3
+     - The level decision on them is dropped. Level, count and sequence
+       number are cleared.
+   * - S1
+     - Match word decided in R-1
+     - Written into the match queue, not counted in MATCH_COUNT
+   * - S2, match queue
+     - Match words
+     - Kept and delivered
+
+Records of one timestamp never straddle a restart. The merge chooses only
+while every enabled module has a head or has finished, so when the first
+record of a timestamp is chosen the others wait at the heads. An event whose
+last record is in M2, T1 or T2 in R is discarded whole, and its earlier
+records reached only the state vector, which the restart clears. While the
+merge chooses in every cycle, a restart discards every head and the three
+records in M2 to T2. When the match queue holds the merge, M2 to T2 have run
+empty and only the heads are lost.
+
+The ended flag of each reader is cleared at the end of R unless its
+synchronized toggle changes in R, so a marker that arrives in R counts for
+the new capture.
+
 4 Outline and floorplan
 =======================
 

@@ -69,6 +69,7 @@ package prescott_model_pkg;
 
     // Merge state
     record_t     queue [NUM_MODULES][$];
+    bit          head_loaded [NUM_MODULES];
     bit          ended [NUM_MODULES];
     logic [31:0] last_time;
     logic [3:0]  event_modules;
@@ -112,6 +113,7 @@ package prescott_model_pkg;
       for (int m = 0; m < NUM_MODULES; m++) begin
         offset[m] = '0;
         queue[m].delete();
+        head_loaded[m] = 0;
         ended[m] = 0;
       end
       for (int i = 0; i < MAX_TERMS; i++) begin
@@ -143,13 +145,42 @@ package prescott_model_pkg;
       match_count = '0;
     endfunction
 
-    // A restart discards the records waiting at the merge heads, so the
-    // caller restarts only when no enabled module has one
+    // A restart discards the record at each loaded head and keeps the rest
+    // of every queue. Records that have left the merge are dealt with before
+    // this by evaluate_events and discard_records.
     function void restart();
       last_time = start_time;
-      for (int m = 0; m < NUM_MODULES; m++)
+      for (int m = 0; m < NUM_MODULES; m++) begin
+        if (head_loaded[m])
+          void'(queue[m].pop_front());
+        head_loaded[m] = 0;
         ended[m] = 0;
+      end
       clear_capture();
+    endfunction
+
+    // Events whose sequencer decision came before a restart that cut the
+    // merge. Their records are emitted in merge order, with hold ignored.
+    function void evaluate_events(int count);
+      int target;
+      target = total_events + count;
+      while (total_events < target && next_winner() >= 0)
+        emit();
+    endfunction
+
+    // Records that had left the merge without a decision when the restart
+    // came. They are taken in merge order and go nowhere.
+    function void discard_records(int count);
+      int winner;
+      for (int k = 0; k < count; k++) begin
+        winner = next_winner();
+        if (winner < 0)
+          return;
+        last_time = corrected(winner);
+        void'(queue[winner].pop_front());
+        head_loaded[winner] = 0;
+        load_heads();
+      end
     endfunction
 
     // ------------------------------------------------------------------------
@@ -325,16 +356,22 @@ package prescott_model_pkg;
     //  Merge
     // ------------------------------------------------------------------------
 
+    // A head is loaded while RUN is 1 and stays loaded until it is emitted,
+    // even when its module is disabled
+    function void load_heads();
+      for (int m = 0; m < NUM_MODULES; m++)
+        if (run && enable[m] && queue[m].size() > 0)
+          head_loaded[m] = 1;
+    endfunction
+
     function void merge();
+      load_heads();
       while (can_emit())
         emit();
     endfunction
 
-    function void emit();
+    function int next_winner();
       int winner;
-      logic [31:0] time_stamp;
-      record_t record;
-      bit last;
       winner = -1;
       for (int m = 0; m < NUM_MODULES; m++) begin
         if (enable[m] && queue[m].size() > 0) begin
@@ -342,8 +379,19 @@ package prescott_model_pkg;
             winner = m;
         end
       end
+      return winner;
+    endfunction
+
+    function void emit();
+      int winner;
+      logic [31:0] time_stamp;
+      record_t record;
+      bit last;
+      winner = next_winner();
       time_stamp = corrected(winner);
       record = queue[winner].pop_front();
+      head_loaded[winner] = 0;
+      load_heads();
       last_time = time_stamp;
       record_count++;
       vector[32 * winner +: 32] = record.channels;

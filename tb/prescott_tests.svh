@@ -1561,6 +1561,210 @@
   endtask
 
   // ==========================================================================
+  //  restart
+  // ==========================================================================
+
+  // Words of the capture that a restart cut, up to the first word of the next
+  // capture, whose SEQUENCE starts again at 0
+  function int words_before_restart();
+    for (int k = 1; k < observed.size(); k++)
+      if (observed[k][47:32] == 16'd0)
+        return k;
+    return observed.size();
+  endfunction
+
+  task expect_restarted(string what);
+    reg_expect_model(ADDR_RECORDS, {what, ", RECORD_COUNT"});
+    reg_expect_model(ADDR_MATCHES, {what, ", MATCH_COUNT"});
+    reg_expect_model(ADDR_LAST, {what, ", T"});
+    reg_expect(ADDR_STATUS, 32'h0, 32'h0007_0F0F, {what, ", STATUS"});
+  endtask
+
+  // The model holds back while the engine merges. Which events the sequencer
+  // decided before the restart is learnt from the words, and the model is
+  // then told how many records had left the merge without a decision.
+  task cut_by_restart(bit run, int pipeline, string what);
+    logic [31:0] word;
+    logic [31:0] unused;
+    bit completed;
+    int decided;
+    word = control_word(run, 4'hF, 4'h0, 3'd0, 1);
+    reg_access(1, ADDR_CONTROL, word, unused, completed);
+    if (!completed)
+      fail({what, ": restart not acknowledged"});
+    ready_mode = READY_ALWAYS;
+    #3000;
+
+    decided = words_before_restart();
+    if (decided < 8)
+      fail($sformatf("stimulus: %s: only %0d events before the restart", what, decided));
+    $display("%s: %0d events decided, %0d records in flight", what, decided, pipeline);
+    model.evaluate_events(decided);
+    model.discard_records(pipeline);
+    model.write(ADDR_CONTROL, word);
+    model.hold = 0;
+    model.merge();
+    compare_pending();
+  endtask
+
+  // Heads of modules 0, 2 and 3 wait for module 1 when the restart comes
+  task restart_with_heads(string what);
+    begin_capture(32'h0000_0100, 4'hF);
+    start_streams(32'h0000_0100);
+    for (int n = 0; n < 4; n++)
+      if (n != 1)
+        send_stream(n, 12, 8);
+    wait_links_idle();
+    #500;
+    reg_expect(ADDR_STATUS, 32'h0000_0D00, 32'h0000_0F00, {what, ", heads before the restart"});
+    control(1, 4'hF, 4'h0, 3'd0, 1);
+    send_stream(1, 12, 8);
+    end_capture(what);
+  endtask
+
+  // The merge takes one record a cycle from four full queues, so three
+  // records have left it without a decision when the restart comes
+  task restart_in_stream(bit run, real delay_ns, string what);
+    begin_capture(32'h0000_0100, 4'hF, 0, 0);
+    model.hold = 1;
+    start_streams(32'h0000_0100);
+    for (int n = 0; n < 4; n++)
+      send_stream(n, 100, 3);
+    wait_links_idle();
+    #400;
+    control(1, 4'hF);
+    #(delay_ns);
+    cut_by_restart(run, 3, what);
+    if (!run) begin
+      expect_restarted(what);
+      control(1, 4'hF);
+    end
+    end_capture(what);
+  endtask
+
+  // match_ready held at 0 until the queue is full and the merge is held, so
+  // no record is between the merge and the sequencer
+  task restart_while_held(string what);
+    begin_capture(32'h0000_0100, 4'hF, 0, 0);
+    model.hold = 1;
+    start_streams(32'h0000_0100);
+    for (int n = 0; n < 4; n++)
+      send_stream(n, 60, 3);
+    wait_links_idle();
+    ready_mode = READY_LOW;
+    control(1, 4'hF);
+    #2000;
+    cut_by_restart(0, 0, what);
+    expect_restarted(what);
+    control(1, 4'hF);
+    end_capture(what);
+  endtask
+
+  task test_restart();
+    watchdog_us = 300.0;
+    every_event_matches();
+    set_bit_terms();
+    restart_with_heads("restart with heads waiting");
+    restart_in_stream(0, 0.0, "restart in the stream, RUN 0");
+    restart_in_stream(1, 150.0, "restart in the stream, RUN 1");
+    restart_in_stream(0, 1100.0, "late restart in the stream, RUN 0");
+    restart_in_stream(1, 700.0, "late restart in the stream, RUN 1");
+    restart_while_held("restart with the match queue full");
+  endtask
+
+  // ==========================================================================
+  //  pulse
+  // ==========================================================================
+
+  // A core_rst_n pulse of 2 ns. In test mode the pin resets every flip-flop
+  // directly, so the pulse can fall between two edges of a clock.
+  task core_pulse(real after_ns);
+    #(after_ns);
+    pins.core_rst_n = 0;
+    #2.0;
+    pins.core_rst_n = 1;
+    model.core_reset();
+  endtask
+
+  // Nothing from before the pulse is merged or sets an ended flag
+  task expect_nothing_left(int n, string what);
+    control(1, 4'(1 << n), 4'(1 << n));
+    #400;
+    reg_expect_model(ADDR_RECORDS, what);
+    reg_expect(ADDR_STATUS, model.read(ADDR_STATUS), 32'h0007_0FFF, what);
+    control(0, 4'h0);
+  endtask
+
+  // The record's last beat is sampled, and the pulse comes in the next lclkN
+  // cycle, before the record is written
+  task record_pulse(int n);
+    send_idle(n, 6);
+    send_record(n, random32(), 32'h0000_1000 + 32'(n));
+    wait_beat(n, 3);
+    repeat (2)
+      @(posedge pins.lclk[n]);
+    core_pulse(1.0);
+    expect_nothing_left(n, $sformatf("record of link %0d before a core_rst_n pulse", n));
+  endtask
+
+  task marker_pulse(int n);
+    int count;
+    send_idle(n, 6);
+    count = sent[n].size();
+    send_marker(n);
+    do begin
+      @(posedge pins.lclk[n]);
+      #0.1;
+    end while (sent[n].size() == count);
+    repeat (2)
+      @(posedge pins.lclk[n]);
+    core_pulse(1.0);
+    expect_nothing_left(n, $sformatf("end marker of link %0d before a core_rst_n pulse", n));
+  endtask
+
+  // Module n alone drains its backlog at one record a cycle, so its reader
+  // issues a read in every cycle when the pulse comes
+  task read_pulse(int n);
+    int mark;
+    set_level(0, 9'(1 << ALWAYS_TERM), 0, 0, 1);
+    defer_model = 1;
+    for (int i = 0; i < 48; i++)
+      send_record(n, random32(), 32'h0000_2000 + 32'(8 * i));
+    wait_links_idle();
+    #300;
+    mark = transfers;
+    control(1, 4'(1 << n));
+    while (transfers < mark + 6)
+      @(posedge pins.core_clk);
+    #1.0;
+    if (transfer_cycle[$] != core_cycle || transfer_cycle[$ - 3] != core_cycle - 3)
+      fail($sformatf("stimulus: module %0d does not merge one record a cycle at the pulse", n));
+    core_pulse(0.0);
+    observed.delete();
+    defer_model = 0;
+    expect_nothing_left(n, $sformatf("read of module %0d in flight at a core_rst_n pulse", n));
+  endtask
+
+  task test_pulse();
+    watchdog_us = 200.0;
+    pins.test_mode = 1;
+    #100;
+    for (int n = 0; n < 4; n++) begin
+      record_pulse(n);
+      marker_pulse(n);
+      read_pulse(n);
+    end
+
+    every_event_matches();
+    begin_capture(32'h0000_0100, 4'hF);
+    start_streams(32'h0000_0100);
+    for (int n = 0; n < 4; n++)
+      send_stream(n, 20, 8);
+    end_capture("after the pulses");
+    pins.test_mode = 0;
+  endtask
+
+  // ==========================================================================
   //  Dispatch
   // ==========================================================================
 
@@ -1577,6 +1781,8 @@
       "registers":  test_registers();
       "sequencer":  test_sequencer();
       "random":     test_random();
+      "restart":    test_restart();
+      "pulse":      test_pulse();
       default:      fail($sformatf("no run named %s", test_name));
     endcase
   endtask
