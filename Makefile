@@ -14,7 +14,7 @@ ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=flow/
 
 SDC = $(wildcard constraints/*.sdc)
 
-.PHONY: synth floorplan place cts route finish eco eco-install signoff own-checks picture check-floorplan check-floorplan-bad early FORCE
+.PHONY: synth floorplan place cts route finish eco signoff own-checks picture check-floorplan check-floorplan-bad early FORCE
 
 synth:     $(RESULTS)/1_synth.odb
 floorplan: $(RESULTS)/2_floorplan.odb
@@ -32,10 +32,11 @@ finish:    $(RESULTS)/6_final.gds
 synth_INPUTS     = flow/config.mk $(VERILOG_FILES) $(SDC)
 floorplan_INPUTS = flow/config.mk flow/outline.tcl flow/scan_replace.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
-place_INPUTS     = flow/config.mk flow/scan_stitch.tcl
-cts_INPUTS       = flow/config.mk flow/clock_common.tcl flow/clock_trunk.tcl flow/post_cts.tcl $(SDC)
+place_INPUTS     = flow/config.mk flow/netlist.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
+cts_INPUTS       = flow/config.mk flow/netlist.tcl flow/clock_common.tcl flow/clock_trunk.tcl flow/post_cts.tcl $(SDC)
 route_INPUTS     = flow/config.mk flow/global_route.tcl
 finish_INPUTS    = flow/config.mk
+eco_INPUTS       = flow/config.mk flow/eco.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -72,33 +73,37 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 #  Routed ECO and sign-off
 # ============================================================================
 
-# An ECO round repairs the routed database against the parasitics of the
-# last sign-off run, in the flow variant eco. eco-install then puts its
-# results where sign-off reads them and keeps the routed ones as 6_0_routed.
-ECO_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/prescott/eco
-ECO_SPEF   ?= $(WORK_HOME)/signoff/parasitics
-FINAL      := odb gds v sdc def spef
+# The routed database is extracted by sign-off's own parasitics step, and
+# the ECO repairs it against those parasitics in the flow variant eco.
+# Sign-off and the own checks then judge the ECO's database.
+ECO_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/prescott/eco
+ECO_SPEF     = $(WORK_HOME)/routed_parasitics/parasitics
+SIGNOFF_VARS = -D work=$(notdir $(WORK_HOME))
 
-eco: $(RESULTS)/6_final.odb flow/eco.tcl
+$(ECO_SPEF)/slow_1p08V_125C.spef: $(RESULTS)/6_final.gds
+	signoff run signoff/prescott.toml $(SIGNOFF_VARS) -D variant=base --only parasitics \
+	    --out $(WORK_HOME)/routed_parasitics -j $(NUM_CORES)
+	test -s $@
+
+$(ECO_RESULTS)/6_final.odb: $(ECO_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	ECO_SPEF=$(abspath $(ECO_SPEF)) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS) FLOW_VARIANT=eco do-6_report do-gds
+	ECO_SPEF=$(ECO_SPEF) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco do-6_report
 
-eco-install:
-	for kind in $(FINAL); do \
-	    test -e $(RESULTS)/6_0_routed.$$kind || cp $(RESULTS)/6_final.$$kind $(RESULTS)/6_0_routed.$$kind; \
-	    cp $(ECO_RESULTS)/6_final.$$kind $(RESULTS)/6_final.$$kind; \
-	done
+$(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco do-gds
+
+eco: $(ECO_RESULTS)/6_final.gds
 
 # The sign-off run and the own checks each run to the end, and the target
 # fails if either failed.
-FINAL_DB = $(RESULTS)/6_final
+FINAL_DB = $(ECO_RESULTS)/6_final
 
 signoff: $(FINAL_DB).gds
 	status=0; \
-	signoff run signoff/prescott.toml -D work=$(notdir $(WORK_HOME)) --out $(WORK_HOME)/signoff -j $(NUM_CORES) || status=1; \
+	signoff run signoff/prescott.toml $(SIGNOFF_VARS) --out $(WORK_HOME)/signoff -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
@@ -130,8 +135,8 @@ early: $(RESULTS)/3_place.odb
 #  Layout picture
 # ============================================================================
 
-picture: $(RESULTS)/6_final.gds
-	PICTURE_GDS=$(RESULTS)/6_final.gds PICTURE_PNG=runs/layout.png \
+picture: $(FINAL_DB).gds
+	PICTURE_GDS=$(FINAL_DB).gds PICTURE_PNG=runs/layout.png \
 	    PICTURE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PYTHON_EXE) scripts/layout_picture.py
 
 include scripts/checks.mk

@@ -4,73 +4,17 @@
 
 set ::sram_master RM_IHPSG13_2P_512x32_c2_bm_bist
 
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-}
-
-proc is_gate {inst} {
-    return [string match sg13g2_*lgcp_* [[$inst getMaster] getName]]
-}
-
-proc is_buffer {inst} {
-    return [string match sg13g2_buf_* [[$inst getMaster] getName]]
-}
-
-proc loads_of {net} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-        if {[$iterm isInputSignal]} { lappend loads $iterm }
-    }
-    return $loads
-}
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
-# The net that a clock port's sinks hang on, behind an input buffer
-proc clock_net {port} {
-    set net [[[ord::get_db_block] findBTerm $port] getNet]
-    set loads [loads_of $net]
-    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-        return [[[[lindex $loads 0] getInst] findITerm X] getNet]
-    }
-    return $net
-}
-
-# A buffer placed on the row grid near x, y, driven by input. Returns the
-# new net that it drives, named after the instance.
-proc place_buffer {name cell x y input} {
-    set block [ord::get_db_block]
-    set core  [$block getCoreArea]
-    set site  [[lindex [$block getRows] 0] getSite]
-    set step_x [$site getWidth]
-    set step_y [$site getHeight]
-
-    set master [[ord::get_db] findMaster $cell]
-    set inst [odb::dbInst_create $block $master $name]
-    set x [expr {$x - [$master getWidth] / 2}]
-    set x [expr {[$core xMin] + ($x - [$core xMin]) / $step_x * $step_x}]
-    set y [expr {[$core yMin] + ($y - [$core yMin]) / $step_y * $step_y}]
-    $inst setLocation $x $y
-    $inst setPlacementStatus PLACED
-
-    set net [odb::dbNet_create $block ${name}_clock]
-    $net setSigType CLOCK
-    [$inst findITerm A] connect $input
-    [$inst findITerm X] connect $net
-    return $net
-}
+source [file join [file dirname [info script]] netlist.tcl]
 
 # Register and macro clock pins behind a clock port, through buffers,
 # inverters and clock gates
 proc clock_sinks {port} {
+    return [clock_sinks_of [[[ord::get_db_block] findBTerm $port] getNet]]
+}
+
+proc clock_sinks_of {net} {
     set sinks {}
-    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    set nets [list $net]
     while {[llength $nets] > 0} {
         set nets [lassign $nets net]
         if {$net eq "NULL"} continue

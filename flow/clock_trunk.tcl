@@ -11,6 +11,11 @@ set core  [$block getCoreArea]
 set trunk_cell  sg13g2_buf_16
 set branch_cell sg13g2_buf_8
 
+# Sign-off allows 150 ps of clock slew at the typical corner, which is about
+# 0.2 ns at the slow corner that the flow times. The tree builder and the
+# clock net repair keep to this limit.
+set_max_transition 0.2 -clock_path [all_clocks]
+
 # ----------------------------------------------------------------------------
 #  Floorplan landmarks
 # ----------------------------------------------------------------------------
@@ -85,7 +90,7 @@ set clock_nets {}
 #  core_clk sinks by region
 # ----------------------------------------------------------------------------
 
-set core_net [clock_net core_clk]
+set core_net [port_net core_clk]
 set groups {}
 foreach iterm [loads_of $core_net] {
     set inst [$iterm getInst]
@@ -150,7 +155,7 @@ foreach link {0 1 2 3} {
 # Each lclkN gets a root beside its west pin and two branches: the 17
 # fenced capture flip-flops, and the write side with port A.
 foreach link {0 1 2 3} {
-    set port_net [clock_net lclk$link]
+    set port_net [port_net lclk$link]
     set capture {}
     set write {}
     foreach iterm [loads_of $port_net] {
@@ -183,7 +188,7 @@ foreach link {0 1 2 3} {
 #  Register port clock and gated branches
 # ----------------------------------------------------------------------------
 
-lappend clock_nets [[clock_net reg_clk] getName]
+lappend clock_nets [[port_net reg_clk] getName]
 
 # Nets behind clock gates get a tree only when they are listed.
 foreach inst [$block getInsts] {

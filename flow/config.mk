@@ -66,6 +66,11 @@ export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 # ============================================================================
 
 export PLACE_DENSITY        = 0.55
+
+# Repairs keep a tenth below the slew and capacitance limits, since routed
+# wires come out longer than the placement estimate.
+export SLEW_MARGIN          = 10
+export CAP_MARGIN           = 10
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN    = 0.05
 export SETUP_SLACK_MARGIN   = 0.0

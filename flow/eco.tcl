@@ -2,8 +2,6 @@
 #  eco.tcl    Timing repair on the routed database
 # ============================================================================
 
-# The flow's SDC keeps scan_en and test_mode at 0 from global routing on,
-# so the repair sees the functional mode.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 
@@ -37,7 +35,17 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
-repair_timing_helper
+# Slew, capacitance and hold are repaired with scan_en and test_mode free,
+# so that the scan enable tree and the shift paths are seen. Setup is
+# repaired in the functional mode that sign-off times.
+repair_design_helper
+set scan_ports [get_ports {scan_en test_mode}]
+set_case_analysis 0 $scan_ports
+repair_timing_helper -setup
+unset_case_analysis $scan_ports
+repair_timing_helper -hold
+report_worst_slack -max
+report_worst_slack -min
 
 # Unchanged cells are locked, so that only new and resized cells move.
 set locked {}

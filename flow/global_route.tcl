@@ -27,7 +27,15 @@ foreach net [[ord::get_db_block] getNets] {
 #  Scan ports
 # ----------------------------------------------------------------------------
 
-# The repairs after global routing see the functional mode, in which
-# sign-off holds scan_en and test_mode at 0. The shift paths got their hold
-# repair after the clock tree.
-set_case_analysis 0 [get_ports {scan_en test_mode}]
+# Setup is repaired with scan_en and test_mode at 0, as sign-off times the
+# functional mode. Slew and hold are repaired with both free, so that the
+# scan enable tree keeps its slew and the shift paths keep their hold.
+rename repair_timing_helper flow_repair_timing_helper
+
+proc repair_timing_helper {args} {
+    set scan_ports [get_ports {scan_en test_mode}]
+    set_case_analysis 0 $scan_ports
+    flow_repair_timing_helper -setup
+    unset_case_analysis $scan_ports
+    flow_repair_timing_helper -hold
+}

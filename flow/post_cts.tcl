@@ -7,11 +7,8 @@ source [file join [file dirname [info script]] clock_common.tcl]
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
 
-set lead_min      0.2
-set lead_max      0.5
 set hang_cell     sg13g2_buf_4
 set distance_cost 0.5
-set attempts      4
 
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -20,9 +17,9 @@ estimate_parasitics -placement
 #  Tree nets
 # ----------------------------------------------------------------------------
 
-# Nets behind a clock port through buffers only, so that no SRAM hangs
-# behind a clock gate. Nets that already clock an SRAM are left out, and so
-# are the tree builder's dummy loads, which drive nothing.
+# Nets behind a clock port through buffers only, so that nothing hangs
+# behind a clock gate. Nets that already feed a hung pin are left out, and
+# so are the tree builder's dummy loads, which drive nothing.
 proc tree_nets {port} {
     set found {}
     set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
@@ -30,7 +27,7 @@ proc tree_nets {port} {
         set nets [lassign $nets net]
         if {$net eq "NULL"} continue
         set driver [driver_of $net]
-        if {$driver ne "" && ![string match *_u_sram_?_clk [[$driver getInst] getName]]} {
+        if {$driver ne "" && ![string match *_hang [[$driver getInst] getName]]} {
             lappend found $net
         }
         foreach iterm [loads_of $net] {
@@ -48,17 +45,102 @@ proc distance {inst x y} {
     return [expr {double(abs($inst_x - $x) + abs($inst_y - $y)) / $dbu}]
 }
 
+proc early_arrival {iterm} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_min_rise]
+}
+
+proc mean_early_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms { set sum [expr {$sum + [early_arrival $iterm]}] }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+# Tree nets with a free load, each with its driver's late and early arrival
+proc clock_offers {port} {
+    set offers {}
+    foreach tree_net [tree_nets $port] {
+        set free [expr {8 - [llength [loads_of $tree_net]]}]
+        if {$free <= 0} continue
+        set driver [driver_of $tree_net]
+        lappend offers [list $tree_net [arrival $driver] [early_arrival $driver] [$driver getInst] $free]
+    }
+    return $offers
+}
+
+# A hung pin gets its own buffer beside it, fed from a tree net
+proc hang_pin {iterm cell x y source} {
+    set name [string map {. _ / _} [[$iterm getInst] getName]]_[string tolower [[$iterm getMTerm] getName]]_hang
+    if {[$iterm getNet] ne "NULL"} { $iterm disconnect }
+    $iterm connect [place_buffer $name $cell $x $y $source]
+    return [[[ord::get_db_block] findInst $name] findITerm A]
+}
+
+proc move_hang {input net} {
+    if {[$input getNet] ne "NULL"} { $input disconnect }
+    $input connect $net
+}
+
+# ----------------------------------------------------------------------------
+#  Fanout of the tree
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves some roots of gated branches with 16 loads. Their
+# loads are split into groups of eight, each behind a copy of the driver.
+set split 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set loads [loads_of $net]
+    if {[llength $loads] <= 8} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} continue
+
+    set items {}
+    foreach iterm $loads { lappend items [list $iterm {*}[centre [$iterm getInst]]] }
+    set cell [[[$driver getInst] getMaster] getName]
+    set index 0
+    foreach group [split_groups $items 8] {
+        set x [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 1 }]] / double([llength $group]))}]
+        set y [expr {round([tcl::mathop::+ {*}[lmap item $group { lindex $item 2 }]] / double([llength $group]))}]
+        set output [place_buffer [[$driver getInst] getName]_split$index $cell $x $y $net]
+        foreach item $group {
+            [lindex $item 0] disconnect
+            [lindex $item 0] connect $output
+        }
+        incr index
+    }
+    puts "Clock: [$net getName] split from [llength $loads] loads into $index groups"
+    incr split
+}
+if {$split} { estimate_parasitics -placement }
+
 # ----------------------------------------------------------------------------
 #  SRAM clock pins
 # ----------------------------------------------------------------------------
 
 # Each pin gets its own buffer on the channel side, fed from a tree net with
-# a free load. A net's cost is the distance of the pin's predicted arrival
-# from the middle of the lead window, plus distance_cost ns for each mm of
-# wire. The first prediction is the driver's own arrival. Each later round
-# measures every pin, corrects its prediction by what it measured, and moves
-# the pins that lie outside the window.
-set middle [expr {($lead_min + $lead_max) / 2}]
+# a free load, so that it leads the flip-flops at its pins by 0.2 to 0.5 ns
+# at both corners. The lead at the fast corner is about half the lead at the
+# slow one, so the slow lead must lie near 0.45 ns. The fast corner's lead
+# is taken from the early arrivals, scaled by the ratio of the late and
+# early derates. A tree net is chosen first, for a fast lead inside the
+# window and a slow lead inside it or above, at a cost of distance_cost ns
+# for each mm of wire. Each round measures every pin, corrects its
+# prediction by what it measured, and moves the pins that lie outside.
+# Then the buffer of a pin that leads by too much is swapped for a slower
+# cell, one step at a time.
+set lead_window  {0.21 0.49}
+set slow_window  {0.23 0.75}
+set fast_window  {0.23 0.47}
+set trim_cells   {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set ::early_scale [expr {1.05 / 0.95}]
+set attempts 6
+
+proc window_miss {value window} {
+    lassign $window low high
+    return [expr {max(0.0, $low - $value, $value - $high)}]
+}
+
 set pins {}
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::sram_master} continue
@@ -78,48 +160,56 @@ foreach inst [$block getInsts] {
         } else {
             set y [expr {[$macro yMax] + 6 * $dbu}]
         }
-        set name [string map {. _} [$inst getName]]_[string tolower $pin]
-        $iterm connect [place_buffer $name $hang_cell $x $y [clock_net $port]]
+        set input [hang_pin $iterm $hang_cell $x $y [port_net $port]]
 
         dict set pins $iterm [dict create \
             port      $port \
-            input     [[$block findInst $name] findITerm A] \
+            input     $input \
             location  [list $x $y] \
             registers [register_clocks $inst $patterns] \
-            delta     0.0 \
+            late      0.0 \
+            early     0.0 \
             tried     {}]
     }
+}
+
+proc sram_leads {pin iterm} {
+    set registers [dict get $pin registers]
+    set late  [expr {[mean_arrival $registers] - [arrival $iterm]}]
+    set early [expr {([mean_early_arrival $registers] - [early_arrival $iterm]) * $::early_scale}]
+    return [list $late $early]
 }
 
 for {set round 0} {$round < $attempts} {incr round} {
     set offers {}
     set free_loads {}
     foreach port [lsort -unique [lmap pin [dict values $pins] {dict get $pin port}]] {
-        foreach tree_net [tree_nets $port] {
-            set free [expr {8 - [llength [loads_of $tree_net]]}]
-            if {$free <= 0} continue
-            set driver [driver_of $tree_net]
-            dict lappend offers $port [list $tree_net [arrival $driver] [$driver getInst]]
-            dict set free_loads $tree_net $free
+        foreach offer [clock_offers $port] {
+            dict lappend offers $port $offer
+            dict set free_loads [lindex $offer 0] [lindex $offer 4]
         }
     }
 
     set moved 0
     dict for {iterm pin} $pins {
-        set reference [mean_arrival [dict get $pin registers]]
         if {$round > 0} {
-            set lead [expr {$reference - [arrival $iterm]}]
-            if {$lead >= $lead_min && $lead <= $lead_max} continue
+            lassign [sram_leads $pin $iterm] late early
+            if {[window_miss $late $slow_window] == 0 && [window_miss $early $fast_window] == 0} continue
         }
-        set target [expr {$reference - $middle - [dict get $pin delta]}]
+        set registers [dict get $pin registers]
+        set late_reference  [mean_arrival $registers]
+        set early_reference [mean_early_arrival $registers]
         lassign [dict get $pin location] x y
 
         set best ""
         foreach offer [dict get $offers [dict get $pin port]] {
-            lassign $offer tree_net driver_arrival driver
+            lassign $offer tree_net late_arrival early_arrival driver
             if {[lsearch -exact [dict get $pin tried] $tree_net] >= 0} continue
             if {[dict get $free_loads $tree_net] <= 0} continue
-            set cost [expr {abs($driver_arrival - $target) + $distance_cost * [distance $driver $x $y] / 1000}]
+            set late  [expr {$late_reference - $late_arrival - [dict get $pin late]}]
+            set early [expr {($early_reference - $early_arrival - [dict get $pin early]) * $::early_scale}]
+            set cost [expr {[window_miss $late $slow_window] + [window_miss $early $fast_window]
+                            + 0.05 * abs($early - 0.3) + $distance_cost * [distance $driver $x $y] / 1000}]
             if {$best eq "" || $cost < [lindex $best 1]} {
                 set best [list $tree_net $cost]
             }
@@ -128,9 +218,7 @@ for {set round 0} {$round < $attempts} {incr round} {
             utl::error FLW 131 "no clock net with a free load for [[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
         }
 
-        set input [dict get $pin input]
-        if {[$input getNet] ne "NULL"} { $input disconnect }
-        $input connect [lindex $best 0]
+        move_hang [dict get $pin input] [lindex $best 0]
         dict incr free_loads [lindex $best 0] -1
         dict set pins $iterm tried [concat [dict get $pin tried] [list [lindex $best 0]]]
         incr moved
@@ -141,19 +229,47 @@ for {set round 0} {$round < $attempts} {incr round} {
     estimate_parasitics -placement
     dict for {iterm pin} $pins {
         set driver [driver_of [[dict get $pin input] getNet]]
-        dict set pins $iterm delta [expr {[arrival $iterm] - [arrival $driver]}]
+        dict set pins $iterm late  [expr {[arrival $iterm] - [arrival $driver]}]
+        dict set pins $iterm early [expr {[early_arrival $iterm] - [early_arrival $driver]}]
     }
 }
 
+set frozen {}
+foreach step [lrange $trim_cells 1 end] {
+    set swapped {}
+    dict for {iterm pin} $pins {
+        if {[dict exists $frozen $iterm]} continue
+        lassign [sram_leads $pin $iterm] late early
+        if {$late <= [lindex $lead_window 1] || $early < [lindex $fast_window 0]} continue
+        set hang [[dict get $pin input] getInst]
+        dict lappend swapped $iterm [[$hang getMaster] getName]
+        $hang swapMaster [[ord::get_db] findMaster $step]
+    }
+    if {[dict size $swapped] == 0} break
+    estimate_parasitics -placement
+
+    # A step that takes the fast lead below the window is undone
+    dict for {iterm cell} $swapped {
+        lassign [sram_leads [dict get $pins $iterm] $iterm] late early
+        if {$early < [lindex $lead_window 0]} {
+            [[dict get $pins $iterm input] getInst] swapMaster [[ord::get_db] findMaster [lindex $cell 0]]
+            dict set frozen $iterm 1
+        }
+    }
+    puts "Clock: [dict size $swapped] SRAM clock buffers swapped for $step"
+}
+estimate_parasitics -placement
+
 dict for {iterm pin} $pins {
-    set lead [expr {[mean_arrival [dict get $pin registers]] - [arrival $iterm]}]
-    puts [format "Clock: %-26s %-5s on %-40s lead %.3f ns over %d registers" \
+    lassign [sram_leads $pin $iterm] late early
+    puts [format "Clock: %-26s %-5s on %-40s lead %.3f ns late, %.3f ns early, over %d registers" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
-        [[[dict get $pin input] getNet] getName] $lead [llength [dict get $pin registers]]]
-    if {$lead < $lead_min || $lead > $lead_max} {
-        utl::warn FLW 132 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] leads its registers by [format %.3f $lead] ns"
+        [[[dict get $pin input] getNet] getName] $late $early [llength [dict get $pin registers]]]
+    if {[window_miss $late $lead_window] > 0 || [window_miss $early $lead_window] > 0} {
+        utl::warn FLW 132 "[[$iterm getInst] getName]/[[$iterm getMTerm] getName] leads its registers by [format "%.3f and %.3f" $late $early] ns"
     }
 }
+
 global_connect
 
 # ----------------------------------------------------------------------------
@@ -163,6 +279,8 @@ global_connect
 # Port budgets count from the tree's mean arrival, which exists only now.
 set ::clock_tree_built 1
 read_sdc $::env(PRESCOTT_SDC)
+set_max_transition 0.2 -clock_path [all_clocks]
+repair_clock_nets
 
 estimate_parasitics -placement
 report_clock_tree

@@ -2,22 +2,13 @@
 #  scan_stitch.tcl    Scan chains by clock domain and location
 # ============================================================================
 
+source [file join [file dirname [info script]] netlist.tcl]
+
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
 #  Netlist walks
 # ----------------------------------------------------------------------------
-
-proc driver_of {net} {
-    foreach iterm [$net getITerms] {
-        if {[$iterm isOutputSignal]} { return $iterm }
-    }
-    return ""
-}
-
-proc is_buffer {inst} {
-    return [get_property [lindex [get_lib_cells */[[$inst getMaster] getName]] 0] is_buffer]
-}
 
 # The clock port behind a register's clock pin, through clock gates and buffers
 proc clock_port {iterm} {
@@ -37,16 +28,6 @@ proc clock_port {iterm} {
         }
     }
     utl::error FLW 121 "no clock port found behind [[$iterm getInst] getName]"
-}
-
-# The net that a port's loads see, behind the flow's input buffer
-proc port_net {name} {
-    set net [[[ord::get_db_block] findBTerm $name] getNet]
-    set loads [$net getITerms]
-    if {[llength $loads] == 1 && [is_buffer [[lindex $loads 0] getInst]]} {
-        set net [[[[lindex $loads 0] getInst] findITerm X] getNet]
-    }
-    return $net
 }
 
 # The input pin that feeds an output port, ahead of any output buffer, or
@@ -69,11 +50,6 @@ proc feeds_register_only {inst} {
     }
     return [expr {[llength $loads] == 1 && [[lindex $loads 0] getMTerm] ne "NULL"
                   && [[[lindex $loads 0] getMTerm] getName] eq "D"}]
-}
-
-proc centre {inst} {
-    set box [$inst getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
 # Runs north along the west half of a group and back south along the east half
@@ -153,3 +129,6 @@ dict for {chain insts} $chain_sets {
     puts [format "Scan: chain %2d  %-8s %5d registers" $chain \
         [clock_port [[lindex $order 0] findITerm CLK]] [llength $order]]
 }
+
+
+source [file join [file dirname [info script]] scan_enable.tcl]

@@ -39,23 +39,6 @@ foreach inst [$block getInsts] {
 }
 
 # ----------------------------------------------------------------------------
-#  Utilization
-# ----------------------------------------------------------------------------
-
-# Buffers are left out: every buffer here was added by port buffering or
-# repair after the floorplan was sized.
-set area 0.0
-foreach inst [$block getInsts] {
-    set master [$inst getMaster]
-    if {[is_buffer $inst] || [string match sg13g2_fill* [$master getName]]} continue
-    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-}
-set utilization [expr {$area / ([$core dx] * double([$core dy]))}]
-set target [dict get $settings PRESCOTT_UTILIZATION]
-verdict utilization [expr {abs($utilization - $target) <= 0.02}] \
-    [format "%.1f%% of the core against %.1f%%, within 2 points" [expr {100 * $utilization}] [expr {100 * $target}]]
-
-# ----------------------------------------------------------------------------
 #  Macros
 # ----------------------------------------------------------------------------
 

@@ -6,12 +6,13 @@ include = "signoff/prescott.limits.toml"
 design  = "design.json"
 
 [vars]
-work = "orfs"
+work    = "orfs"
+variant = "eco"
 
 [files]
 synth = "build/$work/results/ihp-sg13g2/prescott/base/1_2_yosys.v"
-odb   = "build/$work/results/ihp-sg13g2/prescott/base/6_final.odb"
-gds   = "build/$work/results/ihp-sg13g2/prescott/base/6_final.gds"
+odb   = "build/$work/results/ihp-sg13g2/prescott/$variant/6_final.odb"
+gds   = "build/$work/results/ihp-sg13g2/prescott/$variant/6_final.gds"
 
 # ----------------------------------------------------------------------------
 #  Modes
@@ -37,6 +38,19 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in at the floorplan and stitched after global placement"
+
+# ----------------------------------------------------------------------------
+#  Bench runs beyond design.json
+# ----------------------------------------------------------------------------
+
+# design.json holds the bench's twelve runs. These two count for coverage and
+# mutants but not at a release.
+[[extra_bench]]
+top       = "prescott_tb"
+files     = ["model/prescott_model.sv", "tb/prescott_tb.sv"]
+inc       = ["tb"]
+timescale = "1ns/1ps"
+plusargs  = ["+test=restart", "+test=pulse"]
 
 # ----------------------------------------------------------------------------
 #  Crossings
