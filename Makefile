@@ -140,3 +140,4 @@ picture: $(FINAL_DB).gds
 	    PICTURE_LYP=$(FLOW_HOME)/platforms/ihp-sg13g2/sg13g2.lyp $(PYTHON_EXE) scripts/layout_picture.py
 
 include scripts/checks.mk
+include scripts/views.mk

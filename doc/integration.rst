@@ -15,23 +15,98 @@ flat IHP SG13G2 block named ``prescott`` with eight SRAM macros inside. Its
 ports and registers are specified in the interface specification, and its
 floorplan, clocks and budgets in the Prescott-CSE specification.
 
-1 Delivered views
-=================
+1 Views
+=======
 
-The following views are handed to the chip's top-level owner. The project's
-Makefile builds them, together with the gate netlist and the SPEF.
+The views are built from the final routed database with ``make views`` and
+are written to build/orfs/views, or to the folder named by VIEWS. They are
+handed over and not committed. Up to four sessions of one thread run side by
+side, and a build takes about 7 minutes. The files are listed below.
 
-=====================  ======================================================
-View                   Contents
-=====================  ======================================================
-GDS                    Routed layout of the block
-LEF                    Outline, pins, obstructions and power pins
-Liberty                One timing model for each mode (func and shift)
-SDC                    The block's constraints for each mode
-Per-lane table         Setup and hold slack of each of the 17 lanes of every
-                       link, and their data-minus-clock skew, at the slow and
-                       fast corners
-=====================  ======================================================
+==========================  ===================================================
+File                        Contents
+==========================  ===================================================
+prescott.gds                Routed layout, a copy of the final GDS
+prescott.lef                Abstract: outline, signal pins, supply pins and
+                            obstructions
+prescott.v                  Gate netlist of the final database
+prescott_CORNER.spef        Parasitics of each corner
+prescott_MODE.sdc           Constraints of each mode
+prescott_MODE_CORNER.lib    Timing model of each mode at each corner
+==========================  ===================================================
+
+MODE is func or shift (Prescott-CSE specification, section 9.1). CORNER is
+one of the three corners below, whose parasitics are sign-off's own
+extraction of the same database. The build stops if sign-off extracted
+another database.
+
+======  ===============  =============  ==================
+Corner  Standard cells   SRAM           Parasitics
+======  ===============  =============  ==================
+slow    1.08 V, 125 C    1.08 V, 125 C  Maximum RC
+typ     1.20 V, 25 C     1.20 V, 25 C   Typical
+fast    1.32 V, -40 C    1.32 V, -55 C  Minimum RC
+======  ===============  =============  ==================
+
+The per-lane table is committed with the run records as the Lane table.
+``make lane-table`` writes it from the final database and sign-off's
+parasitics at the slow and fast corners, and fails when a lane has negative
+slack or a link spreads by more than 0.4 ns.
+
+1.1 Abstract
+------------
+
+The abstract is that of write_abstract_lef with two changes. Its obstructions
+cover the whole outline on Metal1 to Metal5 and nothing above, so TopMetal1
+holds only the VDD and VSS straps, which are the supply pins, and TopMetal2 is
+free. Each signal pin carries the ANTENNAGATEAREA and ANTENNADIFFAREA of the
+cell pins on its net, which the tool leaves out, so that the chip's antenna
+check sees the gates behind the pins. Signal pins are on Metal2 on the north
+and south edges and on Metal3 on the east and west edges.
+
+1.2 Constraints and timing models
+---------------------------------
+
+The SDC of a mode is the block's own constraints, read on the final database
+with all three corners loaded and written out again by write_sdc. Budgets that
+count from the mean clock arrival then name the clock pin of their reference
+register, so the file reads without any file of the sign-off tool. It keeps
+the sg13g2_buf_4 driving cells and 20 fF loads of section 4.
+
+Each model is written by write_timing_model in a session of its own, with
+only its corner's Liberty and SPEF loaded, from the mode's SDC without its
+set_driving_cell lines. A driving cell at a clock port would add its delay to
+every arc. The top level must note the following:
+
+- The models hold the block's clock insertion (min_clock_tree_path and
+  max_clock_tree_path), and the output arcs include it only with propagated
+  clocks. With ideal clocks the late clock-to-output of match_data[8] reads
+  0.32 ns at the slow corner in place of 2.76 ns.
+- The models carry no derate. The top's -cell_delay derates scale the
+  clock-to-output arcs but not the setup and hold arcs, which are therefore
+  smaller than flat timing with the block's 5% derates: by 47 to 50 ps on the
+  lanes and up to 190 ps on core_clk ports at the slow corner, and by 20 to
+  78 ps at the fast corner.
+- Reset inputs have setup arcs against every clock that they reach, in place
+  of the block's set_max_delay bound.
+
+1.3 Check
+---------
+
+``make check-views`` times the routed block at each mode and corner with its
+SPEF and the mode's SDC, without driving cells, port delays or derates, as
+the model was written. It then reads each model in OpenSTA under a wrapper
+with the RTL's ports and times it the same way. Setup and hold of every input
+against every clock that captures it, for a rising and a falling input, and
+the late clock-to-output of every output at 20 fF must agree within 2% or
+10 ps, whichever is larger, and no figure may be missing on either side. The
+check also requires of the abstract one pin for each RTL port bit with its
+direction, on its side of section 2, the link groups in order with lclkN in
+the middle, signal shapes on Metal1 to Metal5 only, both supply pins on
+TopMetal1, obstructions over the outline on Metal1 to Metal5 only and
+antenna areas on every signal pin. ``make check-views-bad`` moves one setup
+arc of the func model at the slow corner by 50 ps and lclk1 to the north edge,
+and passes only when each check fails on exactly its damage.
 
 2 Pins
 ======

@@ -99,6 +99,16 @@ set text [open $table]
 puts [read -nonewline $text]
 close $text
 
+# Rows for the committed lane table, one lane a line, tab-separated
+if {[info exists ::env(LANE_ROWS)]} {
+    set out [open $::env(LANE_ROWS) w]
+    puts $out "# lane_table rows of $odb at the $corner corner, parasitics [expr {$spef eq "" ? "estimated" : "from $spef"}],\
+        Liberty from $kit: [join [dict get $views $corner] {, }], ns"
+    puts $out [join {link lane flip-flop setup hold data clock data-clk} \t]
+    foreach row $rows { puts $out [join $row \t] }
+    close $out
+}
+
 # ----------------------------------------------------------------------------
 #  Verdict
 # ----------------------------------------------------------------------------
