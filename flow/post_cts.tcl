@@ -280,7 +280,6 @@ global_connect
 set ::clock_tree_built 1
 read_sdc $::env(PRESCOTT_SDC)
 set_max_transition 0.2 -clock_path [all_clocks]
-repair_clock_nets
 
 estimate_parasitics -placement
 report_clock_tree

@@ -12,24 +12,26 @@ set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 set odb    [expr {[info exists ::env(TIMING_ODB)] ? $::env(TIMING_ODB) : ""}]
 set spef   [expr {[info exists ::env(TIMING_SPEF)] ? $::env(TIMING_SPEF) : ""}]
 set kit    $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
+set cells  $::env(FLOW_HOME)/platforms/ihp-sg13g2/lib
 
 # ----------------------------------------------------------------------------
 #  Views of the corner
 # ----------------------------------------------------------------------------
 
-set views {
-    slow {sg13g2_stdcell/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-          sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib}
-    fast {sg13g2_stdcell/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
-          sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib}
-}
+# The cells' Liberty is the flow's copy, which the flow and sign-off read,
+# and the SRAM's is the kit's.
+set views [dict create \
+    slow [list $cells/sg13g2_stdcell_slow_1p08V_125C.lib \
+               $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib] \
+    fast [list $cells/sg13g2_stdcell_fast_1p32V_m40C.lib \
+               $kit/sg13g2_sram/lib/RM_IHPSG13_2P_512x32_c2_bm_bist_fast_1p32V_m55C.lib]]
 if {![dict exists $views $corner]} { refuse $check "CORNER must be slow or fast, not '$corner'" }
 if {![file exists $odb]} { refuse $check "no database '$odb'" }
 if {$spef ne "" && ![file exists $spef]} { refuse $check "no SPEF '$spef'" }
 
 foreach view [dict get $views $corner] {
-    if {![file exists $kit/$view]} { refuse $check "no Liberty $kit/$view" }
-    read_liberty $kit/$view
+    if {![file exists $view]} { refuse $check "no Liberty $view" }
+    read_liberty $view
 }
 read_db $odb
 puts "$check: $odb at the $corner corner"
