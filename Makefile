@@ -30,13 +30,13 @@ finish:    $(RESULTS)/6_final.gds
 # A stamp is rewritten only when the content of its inputs changes, so a stage
 # reruns for an edit and not for a touched file.
 synth_INPUTS     = flow/config.mk $(VERILOG_FILES) $(SDC)
-floorplan_INPUTS = flow/config.mk flow/outline.tcl flow/scan_replace.tcl flow/tracks.tcl \
+floorplan_INPUTS = flow/config.mk flow/layer_rc.tcl flow/outline.tcl flow/scan_replace.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
 place_INPUTS     = flow/config.mk flow/netlist.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
 cts_INPUTS       = flow/config.mk flow/netlist.tcl flow/clock_common.tcl flow/clock_trunk.tcl flow/post_cts.tcl $(SDC)
 route_INPUTS     = flow/config.mk flow/global_route.tcl
-finish_INPUTS    = flow/config.mk
-eco_INPUTS       = flow/config.mk flow/eco.tcl
+finish_INPUTS    = flow/config.mk flow/final_timing.tcl
+eco_INPUTS       = flow/config.mk flow/eco.tcl flow/final_timing.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)

@@ -67,6 +67,12 @@ export PDN_TCL              = $(FLOW_DIR)/pdn.tcl
 
 export PLACE_DENSITY        = 0.55
 
+# Sign-off scales the extracted capacitance by 1.12 at the slow corner and
+# by 0.88 at the fast one. The estimates of every stage and the final
+# report use the same factors.
+export PRESCOTT_CAP_SCALE    = slow 1.12 fast 0.88
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
+
 # Repairs keep a tenth below the slew and capacitance limits, since routed
 # wires come out longer than the placement estimate.
 export SLEW_MARGIN          = 10
@@ -102,3 +108,9 @@ export MAX_REPAIR_ANTENNAS_ITER_DRT = 3
 export DETAILED_ROUTE_END_ITERATION = 40
 
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2 sg13g2_fill_4 sg13g2_fill_8
+
+export POST_FINAL_REPORT_TCL = $(FLOW_DIR)/final_timing.tcl
+
+# After routing, the first routed ECO (eco2) had 0.18 ns less setup on the
+# term hit paths at sign-off's corners than its repair saw.
+export ECO_SETUP_MARGIN      = 0.2

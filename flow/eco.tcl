@@ -41,6 +41,10 @@ global_route -start_incremental
 repair_design_helper
 set scan_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $scan_ports
+
+# The rerouted result comes out slower than the repair sees it. The margin
+# also binds the hold repair that follows.
+set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_timing_helper -setup
 unset_case_analysis $scan_ports
 repair_timing_helper -hold
