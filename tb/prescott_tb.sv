@@ -787,6 +787,36 @@ module prescott_tb;
   prescott_pins  pins ();
   prescott_bench bench;
 
+  // --------------------------------------------------------------------------
+  //  Reset and test pins
+  // --------------------------------------------------------------------------
+
+  // The reset and test pins reach the block through copies made here. A
+  // netlist gate whose inputs are all pins written from class code (the NAND
+  // of core_rst_n and test_mode) is evaluated by Verilator 5.046 only at time
+  // zero, so in test mode every core-domain reset would stay asserted.
+  logic core_rst_n_pin;
+  logic link0_rst_n_pin;
+  logic link1_rst_n_pin;
+  logic link2_rst_n_pin;
+  logic link3_rst_n_pin;
+  logic reg_rst_n_pin;
+  logic scan_en_pin;
+  logic test_mode_pin;
+
+  always begin
+    core_rst_n_pin  = pins.core_rst_n;
+    link0_rst_n_pin = pins.link0_rst_n;
+    link1_rst_n_pin = pins.link1_rst_n;
+    link2_rst_n_pin = pins.link2_rst_n;
+    link3_rst_n_pin = pins.link3_rst_n;
+    reg_rst_n_pin   = pins.reg_rst_n;
+    scan_en_pin     = pins.scan_en;
+    test_mode_pin   = pins.test_mode;
+    @(pins.core_rst_n or pins.link0_rst_n or pins.link1_rst_n or pins.link2_rst_n
+      or pins.link3_rst_n or pins.reg_rst_n or pins.scan_en or pins.test_mode);
+  end
+
   prescott dut (
     .core_clk    (pins.core_clk),
     .lclk0       (pins.lclk[0]),
@@ -794,12 +824,12 @@ module prescott_tb;
     .lclk2       (pins.lclk[2]),
     .lclk3       (pins.lclk[3]),
     .reg_clk     (pins.reg_clk),
-    .core_rst_n  (pins.core_rst_n),
-    .link0_rst_n (pins.link0_rst_n),
-    .link1_rst_n (pins.link1_rst_n),
-    .link2_rst_n (pins.link2_rst_n),
-    .link3_rst_n (pins.link3_rst_n),
-    .reg_rst_n   (pins.reg_rst_n),
+    .core_rst_n  (core_rst_n_pin),
+    .link0_rst_n (link0_rst_n_pin),
+    .link1_rst_n (link1_rst_n_pin),
+    .link2_rst_n (link2_rst_n_pin),
+    .link3_rst_n (link3_rst_n_pin),
+    .reg_rst_n   (reg_rst_n_pin),
     .link0_data  (pins.link_data[0]),
     .link0_frame (pins.link_frame[0]),
     .link0_pause (pins.link_pause[0]),
@@ -821,8 +851,8 @@ module prescott_tb;
     .cfg_req     (pins.cfg_req),
     .cfg_rdata   (pins.cfg_rdata),
     .cfg_ack     (pins.cfg_ack),
-    .scan_en     (pins.scan_en),
-    .test_mode   (pins.test_mode),
+    .scan_en     (scan_en_pin),
+    .test_mode   (test_mode_pin),
     .scan_in     (pins.scan_in),
     .scan_out    (pins.scan_out)
   );
