@@ -59,8 +59,31 @@ foreach bterm [$block getBTerms] {
 set group_size 8
 set level_cells {sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
+# Buffers that timing-driven placement put on these nets are taken out
+# first, so that every sink joins the tree.
+proc absorb_buffers {net} {
+    set changed 1
+    while {$changed} {
+        set changed 0
+        foreach iterm [loads_of $net] {
+            set inst [$iterm getInst]
+            if {![is_buffer $inst]} continue
+            set output [[$inst findITerm X] getNet]
+            if {[llength [$output getBTerms]] > 0} continue
+            foreach load [loads_of $output] {
+                $load disconnect
+                $load connect $net
+            }
+            odb::dbInst_destroy $inst
+            odb::dbNet_destroy $output
+            set changed 1
+        }
+    }
+}
+
 foreach port {scan_en test_mode} {
     set source [port_net $port]
+    absorb_buffers $source
     set sinks {}
     foreach iterm [loads_of $source] {
         lappend sinks [list $iterm {*}[centre [$iterm getInst]]]
