@@ -489,19 +489,32 @@ reg_clk         North, east end           20 ns      Host controller            
 5.2 Clock structure
 -------------------
 
-core_clk runs from its north pin down a placed trunk at the west side of the
-logic region. A branch enters each pair channel for port B, the R0 address
-flip-flops and the R1 capture flip-flops, and taps feed the logic region. CTS
-builds the leaf level with clusters of at most 8 sinks. The insertion delay is
-at most 2.7 ns on every clock, and the skew of core_clk is at most 0.6 ns over
-all its flip-flops.
+core_clk is built by the tree builder from its north pin. Its 196 clock
+gates are hung on a tree of their own, four to a buffer, and the ungated
+flip-flops on a second tree with leaf clusters of at most eight sinks within
+50 um. Below each gate its flip-flops get a tree of the same kind. A tree
+root that drives more than eight loads is split into groups of eight, each
+behind a copy of its buffer, since the kit's fanout limit binds clock nets as
+well. The insertion delay is at most 2.7 ns on every clock, and the skew of
+core_clk is at most 0.6 ns over all its flip-flops. Clock slew is held to
+0.2 ns at the slow corner, which keeps it under 150 ps at the typical corner.
 
-The SRAM clock pins are placed 0.2 to 0.5 ns ahead of the flip-flops that feed
-and capture them. The early clock adds the same amount to the read path of
-section 6.1 and to the hold margin at the SRAM inputs, and the input paths
-start at flip-flops with no logic and have most of the period to spare. The
-same offset applies to A_CLK against the write-side flip-flops on lclkN. The
-offset is reported separately from skew.
+A placed trunk down the west side of the logic region, with a branch into
+each pair channel, was tried first (run route1). The tree builder then left
+the gated branches unbalanced, with 2.10 ns of skew, so the trunk is not
+built.
+
+The SRAM clock pins are placed 0.2 to 0.5 ns ahead of the flip-flops that
+feed and capture them, at the slow and at the fast corner. The pins are held
+back from the tree builder and hung afterwards, each through a buffer of its
+own beside the pin, on the tree net that gives that lead. The lead at the
+fast corner is about half the lead at the slow corner, so the slow lead must
+lie between about 0.4 and 0.5 ns, and a pin's buffer is swapped for a slower
+cell step by step where its lead is too large. The early clock adds the same
+amount to the read path of section 6.1 and to the hold margin at the SRAM
+inputs, and the input paths start at flip-flops with no logic and have most
+of the period to spare. The same offset applies to A_CLK against the
+write-side flip-flops on lclkN. The offset is reported separately from skew.
 
 Each lclkN is a small tree from its west pin. One branch clocks the fenced
 capture group and another reaches A_CLK of both SRAMs and the write-side
@@ -740,14 +753,14 @@ domains, so no lockup latches are needed. The chains are assigned as follows.
 =========  ===========  ====================
 Chains     Clock        Flip-flops per chain
 =========  ===========  ====================
-0 to 7     core_clk     1,033 to 1,038
+0 to 7     core_clk     1,037 to 1,042
 8 to 11    lclk0..3     188, one link each
 12         reg_clk      87, register port
 =========  ===========  ====================
 
-The counts are those of the placed design of the frozen RTL (run place6),
-9,138 flip-flops in all. The plan's 850 flip-flops a core chain was set for
-8 terms, and 9 terms with their word strobes raise it to about 1,040.
+The counts are those of the placed design (run place7), 9,170 flip-flops in
+all. The plan's 850 flip-flops a core chain was set for 8 terms, and 9 terms
+with their word strobes and valid bits raise it to about 1,040.
 
 No chain ends on the first stage of a synchronizer. That stage samples another
 domain during capture and can go metastable, and at the end of a chain it
@@ -756,7 +769,16 @@ sg13g2_slgcp_1 behind the ``clock_gate`` wrapper, with its test enable (SCE)
 on scan_en, so gated flip-flops shift. test_mode bypasses the reset
 synchronizers so that the resets are controlled from the pins. The scan ports
 are present in the RTL with scan_out tied low, and the chains are stitched
-after synthesis.
+after global placement, which also buffers every scan port.
+
+scan_en reaches 9,388 pins (9,170 scan flip-flops and the 218 clock gates of
+all clocks) and test_mode the reset bypasses. Each is distributed by a tree
+built from the sinks' locations: the sinks are split at the median of the
+wider side of their box into groups of at most eight, the kit's fanout limit,
+each group gets a buffer at its centre, and the buffers are grouped again the
+same way. scan_en takes about 1,340 buffers in four levels. The tester sets
+scan_en a quarter of the shift period ahead of the clocks, which leaves the
+tree far more time than it needs.
 
 10 Sizing
 =========
