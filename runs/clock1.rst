@@ -77,6 +77,8 @@ and extracted, with the latest register at 2.812, 3.116 and 2.709 ns.
 No tree setting met 0.6 ns of skew at either stage, so the stock settings
 stay. The flow keeps two changes that the trials showed to work: roots over
 eight loads are split (two roots of 16, and one of lclk2), and the SRAM
-clock pins are hung for a lead at both corners and then slowed step by step
-(v6: 12 of 16 pins within 0.21 to 0.49 ns at both corners after the tree,
-against 3 of 16 in v0). The skew of core_clk stays open with these figures.
+clock pins are hung for a lead at both corners and then slowed step by step.
+On place7's tree that put 9 of the 16 pins within 0.21 to 0.49 ns at both
+corners, 6 more led by 0.49 to 0.56 ns at the slow corner, and one led by
+0.20 ns. A second clock net repair after the pins were hung stopped the step
+with EST-0104 in both trials that had it, and was dropped. The skew of core_clk stays open with these figures.
