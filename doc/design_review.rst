@@ -206,3 +206,67 @@ in the RTL. Each was fixed at its cause, and the run that found it now passes.
        clock of the previous vector, so each copy drives 32 loads. The
        copies are kept apart in synthesis.
      - signoff2
+
+5 Review of the changed clock structure
+=======================================
+
+The clock structure of the specification was changed from a placed core_clk
+trunk to the tree builder's tree with split roots, SRAM clock pins hung for a
+lead at both corners, and a scan enable tree. The change was reviewed from
+the requirements and the changed specification only. The table below gives
+the faults found.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 40 8 30 16
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - C1
+     - Gated flip-flops pass a gate tree of three levels, the gate and zero
+       to two more levels below it, and nothing in the structure balances
+       them against the ungated tree, so the 0.6 ns skew of core_clk is not
+       shown to hold.
+     - high
+     - None found in this pass. The trials of run clock1 show that no tree
+       setting met 0.6 ns, and the skew stays open with its figure.
+     - clock1, own clock report
+   * - C2
+     - A lead of 0.4 ns on R0 becomes 0.65 ns on R1 if R1 arrives 0.25 ns
+       later, which the 0.6 ns skew allows, so no pin setting meets the lead
+       against every flip-flop.
+     - medium
+     - The lead is defined against the mean arrival of the flip-flops, as
+       the own clock report measures it, and their spread is left to the
+       setup and hold checks.
+     - own clock report, sign-off slack
+   * - C3
+     - The slow-corner window for a 0.2 ns fast lead is empty once the
+       fast-to-slow ratio falls to 0.37, and the hanging step slows a pin
+       only on its slow lead.
+     - medium
+     - The hanging step predicts both corners and chooses the tree net on
+       both. After routing the own clock report judges both corners.
+     - own clock report at slow and fast
+   * - C4
+     - A pin hung on a net that already has eight loads breaks the fanout
+       limit.
+     - low
+     - Pins are hung only on nets with fewer than eight loads, which the
+       specification now states.
+     - sign-off electrical
+   * - C5
+     - The text read as bisection into 2,048 groups and 2,341 buffers, not
+       about 1,340.
+     - low
+     - The text now gives ceil(n / 8) groups of nearly equal size, and the
+       count of run place7 (1,343).
+     - place7
+   * - C6
+     - The pin table placed core_clk above a trunk that is no longer built.
+     - low
+     - The table now gives the pin's place, 40 um east of the macros.
+     - floorplan check

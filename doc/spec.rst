@@ -442,7 +442,7 @@ Side   Pins                                                 Count  Placement
 West   linkN_data[15:0], linkN_frame, lclkN, linkN_pause    76     One group of 19 per link beside its
                                                                    pair, link 0 at the north, lclkN in
                                                                    the middle of its group
-North  core_clk, core_rst_n, link0_rst_n to link3_rst_n,    8      core_clk above the clock trunk,
+North  core_clk, core_rst_n, link0_rst_n to link3_rst_n,    8      core_clk 40 um east of the macros,
        reg_clk, reg_rst_n                                          reg_clk and reg_rst_n at the east end
 East   cfg_addr, cfg_wdata, cfg_write, cfg_req, cfg_rdata,  79     North half
        cfg_ack
@@ -504,10 +504,12 @@ each pair channel, was tried first (run route1). The tree builder then left
 the gated branches unbalanced, with 2.10 ns of skew, so the trunk is not
 built.
 
-The SRAM clock pins are placed 0.2 to 0.5 ns ahead of the flip-flops that
-feed and capture them, at the slow and at the fast corner. The pins are held
-back from the tree builder and hung afterwards, each through a buffer of its
-own beside the pin, on the tree net that gives that lead. The lead at the
+The SRAM clock pins are placed 0.2 to 0.5 ns ahead of the mean arrival of
+the flip-flops that feed and capture them, at the slow and at the fast
+corner. The spread of those flip-flops around their mean is left to the
+setup and hold checks of section 6.1. The pins are held back from the tree
+builder and hung afterwards, each through a buffer of its own beside the
+pin, on a tree net with fewer than eight loads that gives that lead. The lead at the
 fast corner is about half the lead at the slow corner, so the slow lead must
 lie between about 0.4 and 0.5 ns, and a pin's buffer is swapped for a slower
 cell step by step where its lead is too large. The early clock adds the same
@@ -773,10 +775,11 @@ after global placement, which also buffers every scan port.
 
 scan_en reaches 9,388 pins (9,170 scan flip-flops and the 218 clock gates of
 all clocks) and test_mode the reset bypasses. Each is distributed by a tree
-built from the sinks' locations: the sinks are split at the median of the
-wider side of their box into groups of at most eight, the kit's fanout limit,
-each group gets a buffer at its centre, and the buffers are grouped again the
-same way. scan_en takes about 1,340 buffers in four levels. The tester sets
+built from the sinks' locations: n sinks are split into ceil(n / 8) groups of
+nearly equal size, eight at most because of the kit's fanout limit, by cuts
+across the wider side of their box. Each group gets a buffer at its centre,
+and the buffers are grouped again the same way. scan_en takes 1,343 buffers
+in four levels (run place7). The tester sets
 scan_en a quarter of the shift period ahead of the clocks, which leaves the
 tree far more time than it needs.
 
