@@ -103,7 +103,7 @@ FINAL_DB = $(ECO_RESULTS)/6_final
 
 signoff: $(FINAL_DB).gds
 	status=0; \
-	signoff run signoff/prescott.toml $(SIGNOFF_VARS) --out $(WORK_HOME)/signoff -j $(NUM_CORES) || status=1; \
+	signoff run signoff/prescott.toml $(SIGNOFF_VARS) --record --out $(WORK_HOME)/signoff -j $(NUM_CORES) || status=1; \
 	$(MAKE) --no-print-directory own-checks || status=1; \
 	exit $$status
 
