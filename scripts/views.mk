@@ -92,7 +92,7 @@ $(VIEWS)/prescott_$(1).sdc: $(VIEWS_DB).odb $(VIEW_SPEFS) $(SDC) scripts/view_sd
 endef
 
 define model_rule
-$(VIEWS)/prescott_$(1)_$(2).lib: $(VIEWS)/prescott_$(1).sdc $(VIEWS)/prescott_$(2).spef $(VIEWS_DB).odb scripts/view_model.tcl
+$(VIEWS)/prescott_$(1)_$(2).lib: $(VIEWS)/prescott_$(1).sdc $(VIEWS)/prescott_$(2).spef $(VIEWS_DB).odb scripts/view_model.tcl scripts/view_corner.tcl
 	mkdir -p $$(@D)/logs
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_ODB=$(VIEWS_DB).odb VIEW_SPEF=$(VIEWS)/prescott_$(2).spef \
 	    VIEW_SDC=$(VIEWS)/prescott_$(1).sdc VIEW_LIBERTY="$(call liberty,$(2))" VIEW_LIB=$$@ \
@@ -111,7 +111,7 @@ $(foreach mode,$(VIEW_MODES),$(foreach corner,$(VIEW_CORNERS),$(eval $(call mode
 # each model is then read in OpenSTA and timed the same way.
 define flat_rule
 $(VIEW_CHECKS)/flat_$(1)_$(2).txt: $(VIEWS)/prescott_$(1).sdc $(VIEWS)/prescott_$(2).spef $(VIEWS_DB).odb \
-        scripts/flat_timing.tcl scripts/port_timing.tcl
+        scripts/flat_timing.tcl scripts/port_timing.tcl scripts/view_corner.tcl
 	mkdir -p $$(@D)
 	VIEW_MODE=$(1) VIEW_CORNER=$(2) VIEW_ODB=$(VIEWS_DB).odb VIEW_SPEF=$(VIEWS)/prescott_$(2).spef \
 	    VIEW_SDC=$(VIEWS)/prescott_$(1).sdc VIEW_LIBERTY="$(call liberty,$(2))" PORT_TABLE=$$@.new \
