@@ -49,4 +49,7 @@ foreach corner $::env(CORNERS) {
 #  Report
 # ----------------------------------------------------------------------------
 
+# The flow's SDC leaves scan_en and test_mode free, and sign-off's func mode
+# holds them at 0.
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 report_metrics 6 "finish"
