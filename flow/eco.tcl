@@ -19,9 +19,12 @@ foreach corner {slow fast} {
     }
     read_spef -corner $corner $spef
 }
+set scan_ports [get_ports {scan_en test_mode}]
+set_case_analysis 0 $scan_ports
 report_worst_slack -max
 report_worst_slack -min
 report_tns
+unset_case_analysis $scan_ports
 
 # ----------------------------------------------------------------------------
 #  Repair
@@ -39,7 +42,6 @@ global_route -start_incremental
 # so that the scan enable tree and the shift paths are seen. Setup is
 # repaired in the functional mode that sign-off times.
 repair_design_helper
-set scan_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $scan_ports
 
 # The rerouted result comes out slower than the repair sees it. The margin
@@ -48,8 +50,10 @@ set ::env(SETUP_SLACK_MARGIN) $::env(ECO_SETUP_MARGIN)
 repair_timing_helper -setup
 unset_case_analysis $scan_ports
 repair_timing_helper -hold
+set_case_analysis 0 $scan_ports
 report_worst_slack -max
 report_worst_slack -min
+unset_case_analysis $scan_ports
 
 # Unchanged cells are locked, so that only new and resized cells move.
 set locked {}
