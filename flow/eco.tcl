@@ -38,6 +38,59 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 
+# ----------------------------------------------------------------------------
+#  SRAM clock leads
+# ----------------------------------------------------------------------------
+
+# Each SRAM clock pin must lead the mean of its flip-flops by 0.2 to 0.5 ns
+# at both corners. On the extracted parasitics every cell of lead_cells is
+# tried as the pin's own buffer, and the one that leaves both leads
+# furthest inside the window is kept. The fast corner's lead is taken from
+# the early arrivals, scaled by the ratio of the late and early derates,
+# which reproduces the own clock report at the fast corner.
+source [file join [file dirname [info script]] clock_common.tcl]
+
+set lead_cells  {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set early_scale [expr {1.05 / 0.95}]
+
+proc early_arrival {iterm} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_min_rise]
+}
+
+proc sram_leads {iterm registers} {
+    set late  [expr {[mean_arrival $registers] - [arrival $iterm]}]
+    set early 0.0
+    foreach register $registers { set early [expr {$early + [early_arrival $register]}] }
+    set early [expr {($early / [llength $registers] - [early_arrival $iterm]) * $::early_scale}]
+    return [list $late $early]
+}
+
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} continue
+    foreach {pin patterns} {A_CLK {A_ADDR* A_DIN* A_MEN A_WEN} B_CLK {B_ADDR* B_MEN B_REN B_DOUT*}} {
+        set iterm [$inst findITerm $pin]
+        set hang [[driver_of [$iterm getNet]] getInst]
+        set original [[$hang getMaster] getName]
+        if {[lsearch -exact $lead_cells $original] < 0} continue
+        set registers [register_clocks $inst $patterns]
+
+        set best ""
+        foreach cell $lead_cells {
+            $hang swapMaster [[ord::get_db] findMaster $cell]
+            lassign [sram_leads $iterm $registers] late early
+            set margin [expr {min($late - 0.2, 0.5 - $late, $early - 0.2, 0.5 - $early)}]
+            if {$best eq "" || $margin > [lindex $best 1]} {
+                set best [list $cell $margin $late $early]
+            }
+        }
+        lassign $best cell margin late early
+        $hang swapMaster [[ord::get_db] findMaster $cell]
+        puts [format "ECO: %s/%s leads by %.3f and %.3f ns with %s, was %s" [$inst getName] $pin \
+            $late $early $cell $original]
+    }
+}
+
 # Slew, capacitance and hold are repaired with scan_en and test_mode free,
 # so that the scan enable tree and the shift paths are seen. Setup is
 # repaired in the functional mode that sign-off times.
