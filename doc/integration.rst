@@ -255,10 +255,40 @@ the rest of the chip's budget.
 9 Scan access
 =============
 
-The block has 13 scan chains on scan_in[12:0] and scan_out[12:0], each within
-one clock domain, assigned as in the Prescott-CSE specification, section 9.2.
-For shift the tester holds scan_en and test_mode at 1 and clocks all six clock
-pins at 25 MHz. Capture uses the same clocks with scan_en at 0. It is not a
-separate timing mode, and at 25 MHz it has more time on every clock than the
-func mode. In operation the chip holds scan_en and test_mode at 0, and the
-scan inputs may be tied.
+The block has 13 scan chains on scan_in[12:0] and scan_out[12:0], each
+within one clock domain, so no chain needs a lockup latch. The chains are
+listed in the table below.
+
+=========  ===========  ================  ==============================
+Chains     Clock        Flip-flops each   Ports
+=========  ===========  ================  ==============================
+0 to 7     core_clk     1,037 to 1,042    scan_in[7:0], scan_out[7:0]
+8 to 11    lclk0..3     188               scan_in[11:8], scan_out[11:8]
+12         reg_clk      87                scan_in[12], scan_out[12]
+=========  ===========  ================  ==============================
+
+For shift the tester holds scan_en and test_mode at 1 and clocks all six
+clock pins at 25 MHz, with scan_in driven and scan_out strobed a quarter
+period (10 ns) from the clock edge. A core chain then takes 1,042 cycles,
+41.7 us. Capture uses the same clocks with scan_en at 0. It is not a
+separate timing mode, and at 25 MHz it has more time on every clock than
+the func mode. test_mode bypasses the reset synchronizers, so each reset
+acts directly from its pin while test_mode is 1. In operation the chip holds
+scan_en and test_mode at 0, and the scan inputs may be tied. Every scan
+port has a buffer beside its pin, and scan_en (9,388 sinks) and test_mode
+reach their sinks through buffer trees inside the block.
+
+10 Not checked
+==============
+
+The following were not checked, or rest on an estimate:
+
+- The Liberty models carry no derate. Against flat timing with the block's
+  5% derates they are optimistic by up to 50 ps on the lanes and 190 ps on
+  core_clk ports at the slow corner, so the top should apply its own
+  derates to the models' arcs.
+- The models include the block's clock insertion only with propagated
+  clocks at the top.
+- Capture in scan mode is not simulated, and no ATPG has been run.
+- The SRAM timing comes from the kit's Liberty views of the macro at each
+  corner, and no SPICE characterization of the macro was made here.
