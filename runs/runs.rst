@@ -28,10 +28,18 @@ signoff1  b66e425   full    -2.146     ..        ..         -49.8     -0.044    
 route2    b66e425   route   -0.841     +1.963    +9.794     -2.27     -0.168    0      ..
 signoff2  dd09ac9   full    -1.331     ..        ..         -5.63     -0.107    0      ..
 eco2      dd09ac9   eco     +0.225     +1.963    +9.809     0.00      +0.001    0      ..
+function2 0053c6f   bench   ..         ..        ..         ..        ..        ..     ..
+place7    1e9b6ef   place   +0.487     ..        ..         0.00      ..        ..     ..
+route3    211c636   route   -0.20      ..        ..         ..        -0.03     0      ..
 ========  ========  ======  =========  ========  =========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
-sign-off runs signoff1 and signoff2 with their own.
+sign-off runs signoff1 and signoff2 with their own. From place7 on, every
+figure is at sign-off's parasitic corners (capacitance 1.12 times the
+extraction at the slow corner and 0.88 times at the fast one, record
+correlation1) with the flow's cell Liberty, and the figures of place6,
+route2 and eco2 read 0.12 to 0.23 ns of setup apart from those, since they
+came from the kit's newer cell Liberty.
 route1 placed the netlist of place3, and route2 that of place6, the frozen
 RTL. Global routing had no overflow in either. A full run's WNS is the worst
 over every clock.
@@ -54,3 +62,13 @@ Notes on the runs:
   2.15 ns of slew, since the kit's limit is 2.5 ns. place6 adds a 1 ns slew
   limit to the constraints and places the same RTL with every clock met
   (record place6).
+- clock1 tried six clock tree settings on place6's placement (record
+  clock1), and correlation1 traced the difference between the flow's final
+  timing and sign-off's on route2 (record correlation1). gatesim1 found the
+  cause of the gate-level test-mode failure of signoff2 in the simulator's
+  scheduling and mended the bench (record gatesim1).
+- function2 ran the bench, coverage and mutants after the term valid copies
+  and the restart and pulse runs (record function2).
+- place7 and route3 took the term valid copies to a routed database while the
+  flow was still changing, as a preview. route3's ECO stopped before writing
+  its database (record route3).
