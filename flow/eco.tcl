@@ -91,10 +91,11 @@ foreach inst [$block getInsts] {
     }
 }
 
-# Slew, capacitance and hold are repaired with scan_en and test_mode free,
-# so that the scan enable tree and the shift paths are seen. Setup is
-# repaired in the functional mode that sign-off times.
-repair_design_helper
+# Hold is repaired with scan_en and test_mode free, so that the shift paths
+# are seen, and setup in the functional mode that sign-off times. Design
+# repair is left out: on extracted wires its new nets have no parasitics, and
+# in signoff3 it put single-strength buffers on the term hit paths (1.3 ns
+# of slew, setup from +0.09 to -0.61 ns).
 set_case_analysis 0 $scan_ports
 
 # The rerouted result comes out slower than the repair sees it. The margin
