@@ -91,6 +91,50 @@ foreach inst [$block getInsts] {
     }
 }
 
+# ----------------------------------------------------------------------------
+#  Slew
+# ----------------------------------------------------------------------------
+
+# The driver of every net with a pin over the slew limit on the extracted
+# wires is swapped for the next stronger cell of its kind, in up to three
+# rounds. No buffer is inserted, because its new nets would have no
+# parasitics here. scan_en and test_mode stay free, as sign-off judges slew
+# on their trees too.
+proc stronger {master} {
+    if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} { return "" }
+    foreach next {2 4 8 16} {
+        if {$next <= $size} continue
+        set candidate [[ord::get_db] findMaster ${base}_$next]
+        if {$candidate ne "NULL"} { return $candidate }
+    }
+    return ""
+}
+
+for {set round 0} {$round < 3} {incr round} {
+    with_output_to_variable report { report_check_types -max_slew -violators }
+    set drivers {}
+    foreach line [split $report \n] {
+        if {![regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name]} continue
+        set pin [get_pins -quiet $name]
+        if {$pin eq ""} continue
+        if {[get_property $pin direction] ne "output"} {
+            set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
+        }
+        foreach driver $pin {
+            dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+        }
+    }
+    set swapped 0
+    foreach inst [dict keys $drivers] {
+        set master [stronger [[$inst getMaster] getName]]
+        if {$master eq ""} continue
+        $inst swapMaster $master
+        incr swapped
+    }
+    puts "ECO: slew round $round, [dict size $drivers] drivers over the limit, $swapped made stronger"
+    if {$swapped == 0} break
+}
+
 # Hold is repaired with scan_en and test_mode free, so that the shift paths
 # are seen, and setup in the functional mode that sign-off times. Design
 # repair is left out: on extracted wires its new nets have no parasitics, and
