@@ -27,9 +27,9 @@ foreach corner $corners {
     set input [open $file]
     gets $input heading
     if {![regexp {parasitics from (\S+),} $heading -> spef]} { refuse "$file names no SPEF: $heading" }
-    if {![regexp {Liberty from (\S+): ([^,]+),} $heading -> kit liberty]} { refuse "$file names no Liberty: $heading" }
+    if {![regexp {Liberty ([^,]+),} $heading -> liberty]} { refuse "$file names no Liberty: $heading" }
     dict set parasitics $corner $spef
-    dict set libraries $corner $kit/$liberty
+    dict set libraries $corner $liberty
     gets $input
     while {[gets $input line] >= 0} {
         lassign [split $line \t] link lane flop setup hold data clock difference

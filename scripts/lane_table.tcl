@@ -103,7 +103,7 @@ close $text
 if {[info exists ::env(LANE_ROWS)]} {
     set out [open $::env(LANE_ROWS) w]
     puts $out "# lane_table rows of $odb at the $corner corner, parasitics [expr {$spef eq "" ? "estimated" : "from $spef"}],\
-        Liberty from $kit: [join [dict get $views $corner] {, }], ns"
+        Liberty [join [dict get $views $corner] {, }], ns"
     puts $out [join {link lane flip-flop setup hold data clock data-clk} \t]
     foreach row $rows { puts $out [join $row \t] }
     close $out
