@@ -148,7 +148,25 @@ reg_clk         50 MHz     Host controller
 
 In the shift mode the tester drives all six clock pins at 25 MHz. The block
 contains its own clock trees, and their insertion delays are part of its
-Liberty models.
+Liberty models. The table below gives the insertion delay of each clock from
+its pin to the flip-flops, late latency at the slow and fast corners on the
+flow's extraction of run eco5, so that the chip's tree can balance to it.
+
+=========  ====================  ====================
+Clock      Slow corner (ns)      Fast corner (ns)
+=========  ====================  ====================
+core_clk   2.053 to 2.603        0.934 to 1.266
+lclk0      1.062 to 1.190        0.467 to 0.526
+lclk1      1.125 to 1.253        0.494 to 0.572
+lclk2      1.149 to 1.204        0.505 to 0.538
+lclk3      1.168 to 1.228        0.511 to 0.540
+reg_clk    1.127 to 1.218        0.489 to 0.549
+=========  ====================  ====================
+
+Each SRAM clock pin leads the mean of the flip-flops at its pins by 0.2 to
+0.5 ns, so that the SRAM inputs keep their hold margin. In eco5, 13 of the
+16 pins do so at both corners, and three do not (signoff/pending). The leads
+are inside the block and need nothing from the chip.
 
 4 Port timing
 =============
@@ -250,7 +268,9 @@ Metal5 only.
 The block's static IR drop is at most 3% per rail, measured from its
 TopMetal1 pins to the cells. This is the block's share of the chip's budget.
 The drop of the chip's grid up to the block's pins adds to it and must fit in
-the rest of the chip's budget.
+the rest of the chip's budget. In run signoff3 the block drew 31.7 mW in the
+bench's sustained workload (19.2 mW of it in the clock network) and dropped
+2.1 mV, 0.18% of the supply, from its pins.
 
 9 Scan access
 =============

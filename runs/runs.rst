@@ -31,6 +31,10 @@ eco2      dd09ac9   eco     +0.225     +1.963    +9.809     0.00      +0.001    
 function2 0053c6f   bench   ..         ..        ..         ..        ..        ..     ..
 place7    1e9b6ef   place   +0.487     ..        ..         0.00      ..        ..     ..
 route3    211c636   route   -0.20      ..        ..         ..        -0.03     0      ..
+route4    3f7fc79   route   +0.091     ..        ..         0.00      -0.037    0      1,105,740
+eco4      dbfcd19   eco     -0.615     ..        ..         -1.31     -0.213    0      ..
+signoff3  dbfcd19   full    -0.615     ..        ..         -1.31     -0.213    0      1,107,749
+eco5      5731b7b   eco     +0.241     ..        ..         0.00      +0.004    ..     ..
 ========  ========  ======  =========  ========  =========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -72,3 +76,8 @@ Notes on the runs:
 - place7 and route3 took the term valid copies to a routed database while the
   flow was still changing, as a preview. route3's ECO stopped before writing
   its database (record route3).
+- signoff3 is one ``make signoff`` from a clean checkout: route4 is its
+  routed database and eco4 its ECO, whose design repair damaged setup, hold
+  and slew. eco5 ran the corrected ECO on route4's database and was judged
+  by sign-off's slack, electrical and clocks checks (record signoff3). From
+  route4 on, cell area is the standard-cell area of the final database.
