@@ -95,6 +95,13 @@ The main figures were written to runs/signoff.csv by --record: power
 31.7 mW, static drop 2.1 mV (0.18%), 49,849 placed cells, 4.65 m of wire,
 clock skew 0.554 ns and port skew 0.223 ns.
 
+The own checks that make signoff runs after sign-off gave, on eco4's
+database: utilization PASS (53.11%), four-state PASS on the final netlist,
+scan shift PASS on all 13 chains, lane table PASS at slow and fast, and the
+clock report FAIL on SRAM leads alone (insertion 2.604 ns and core_clk skew
+0.551 ns at slow pass; three SRAM pins miss at slow and one at fast). make
+ended with exit code 2, as both halves of the target failed.
+
 4 Second ECO
 ============
 
@@ -130,5 +137,5 @@ on all 68 lanes.
 - One clock pin at 348 ps at typical, on a branch behind its clock gate
   that the tree builder left without a buffer.
 - Three SRAM clock leads, since one cell step moves a lead by about 0.1 ns.
-- No full sign-off run has been made on eco5, and the own checks of
-  signoff3's run are those of the first ECO.
+- No full sign-off run has been made on eco5. Its own clock report and lane
+  table were run, and its scan shift and four-state checks were not.
