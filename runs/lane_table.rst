@@ -3,13 +3,13 @@
     lane_table.rst    Slack and skew of every link lane
    ============================================================================
    Written by scripts/lane_rst.tcl (make lane-table) for run eco5 from
-   /var/cache/prescott/build/e6/results/ihp-sg13g2/prescott/eco/6_final.odb.
+   build/e6/results/ihp-sg13g2/prescott/eco/6_final.odb.
    The lanes were timed by scripts/lane_table.tcl with these parasitics
    and cell libraries:
-   /var/cache/prescott/build/e6/preview/parasitics/slow_1p08V_125C.spef
-   /opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
-   /var/cache/prescott/build/e6/preview/parasitics/fast_1p32V_m40C.spef
-   /opt/orfs/flow/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
+   build/e6/preview/parasitics/slow_1p08V_125C.spef
+   $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib
+   build/e6/preview/parasitics/fast_1p32V_m40C.spef
+   $FLOW_HOME/platforms/ihp-sg13g2/lib/sg13g2_stdcell_fast_1p32V_m40C.lib
 
 ############
 Lane table

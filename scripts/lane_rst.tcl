@@ -14,6 +14,28 @@ proc refuse {message} {
     exit 1
 }
 
+# A path as the committed table shows it: inside the checkout, whose build
+# folder may be a link to elsewhere, or under the tools' installation
+proc shown {path} {
+    set places [list [file normalize [file join [pwd] build]] build]
+    if {[file exists build] && [file type build] eq "link"} {
+        lappend places [file normalize [file readlink build]] build
+    }
+    lappend places [file normalize [pwd]] .
+    foreach variable {FLOW_HOME PDK_ROOT} {
+        if {[info exists ::env($variable)]} {
+            lappend places [file normalize $::env($variable)] "\$$variable"
+        }
+    }
+    set path [file normalize $path]
+    foreach {prefix name} $places {
+        if {[string first $prefix/ $path] == 0} {
+            return $name/[string range $path [string length $prefix/] end]
+        }
+    }
+    return $path
+}
+
 # ----------------------------------------------------------------------------
 #  Rows of each corner
 # ----------------------------------------------------------------------------
@@ -88,11 +110,11 @@ lappend text ".." \
     "    lane_table.rst    Slack and skew of every link lane" \
     "   [string repeat = 76]" \
     $written \
-    "   $odb." \
+    "   [shown $odb]." \
     "   The lanes were timed by scripts/lane_table.tcl with these parasitics" \
     "   and cell libraries:"
 foreach corner $corners {
-    lappend text "   [dict get $parasitics $corner]" "   [dict get $libraries $corner]"
+    lappend text "   [shown [dict get $parasitics $corner]]" "   [shown [dict get $libraries $corner]]"
 }
 lappend text "" \
     "############" \
