@@ -84,6 +84,29 @@ proc mean_arrival {iterms} {
     return [expr {$sum / [llength $iterms]}]
 }
 
+proc early_arrival {iterm} {
+    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+    return [get_property $pin arrival_min_rise]
+}
+
+proc mean_early_arrival {iterms} {
+    set sum 0.0
+    foreach iterm $iterms { set sum [expr {$sum + [early_arrival $iterm]}] }
+    return [expr {$sum / [llength $iterms]}]
+}
+
+# Lead of an SRAM clock pin on the mean of its registers, late and at the
+# fast corner. The fast corner's lead is taken from the early arrivals,
+# scaled by the ratio of the late and early derates, which reproduces the
+# own clock report at the fast corner.
+set ::early_scale [expr {1.05 / 0.95}]
+
+proc sram_leads {iterm registers} {
+    set late  [expr {[mean_arrival $registers] - [arrival $iterm]}]
+    set early [expr {([mean_early_arrival $registers] - [early_arrival $iterm]) * $::early_scale}]
+    return [list $late $early]
+}
+
 # Insertion and skew over each clock's registers, and each macro clock pin's
 # lead on the registers at its pins
 proc report_clock_tree {} {

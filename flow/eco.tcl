@@ -45,27 +45,10 @@ global_route -start_incremental
 # Each SRAM clock pin must lead the mean of its flip-flops by 0.2 to 0.5 ns
 # at both corners. On the extracted parasitics every cell of lead_cells is
 # tried as the pin's own buffer, and the one that leaves both leads
-# furthest inside the window is kept. The fast corner's lead is taken from
-# the early arrivals, scaled by the ratio of the late and early derates,
-# which reproduces the own clock report at the fast corner.
+# furthest inside the window is kept.
 source [file join [file dirname [info script]] clock_common.tcl]
 
 set lead_cells  {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set early_scale [expr {1.05 / 0.95}]
-
-proc early_arrival {iterm} {
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    return [get_property $pin arrival_min_rise]
-}
-
-proc sram_leads {iterm registers} {
-    set late  [expr {[mean_arrival $registers] - [arrival $iterm]}]
-    set early 0.0
-    foreach register $registers { set early [expr {$early + [early_arrival $register]}] }
-    set early [expr {($early / [llength $registers] - [early_arrival $iterm]) * $::early_scale}]
-    return [list $late $early]
-}
-
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::sram_master} continue
     foreach {pin patterns} {A_CLK {A_ADDR* A_DIN* A_MEN A_WEN} B_CLK {B_ADDR* B_MEN B_REN B_DOUT*}} {

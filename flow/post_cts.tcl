@@ -45,17 +45,6 @@ proc distance {inst x y} {
     return [expr {double(abs($inst_x - $x) + abs($inst_y - $y)) / $dbu}]
 }
 
-proc early_arrival {iterm} {
-    set pin [sta::find_pin [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-    return [get_property $pin arrival_min_rise]
-}
-
-proc mean_early_arrival {iterms} {
-    set sum 0.0
-    foreach iterm $iterms { set sum [expr {$sum + [early_arrival $iterm]}] }
-    return [expr {$sum / [llength $iterms]}]
-}
-
 # Tree nets with a free load, each with its driver's late and early arrival
 proc clock_offers {port} {
     set offers {}
@@ -133,7 +122,6 @@ set lead_window  {0.21 0.49}
 set slow_window  {0.23 0.75}
 set fast_window  {0.23 0.47}
 set trim_cells   {sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
-set ::early_scale [expr {1.05 / 0.95}]
 set attempts 6
 
 proc window_miss {value window} {
@@ -173,13 +161,6 @@ foreach inst [$block getInsts] {
     }
 }
 
-proc sram_leads {pin iterm} {
-    set registers [dict get $pin registers]
-    set late  [expr {[mean_arrival $registers] - [arrival $iterm]}]
-    set early [expr {([mean_early_arrival $registers] - [early_arrival $iterm]) * $::early_scale}]
-    return [list $late $early]
-}
-
 for {set round 0} {$round < $attempts} {incr round} {
     set offers {}
     set free_loads {}
@@ -193,7 +174,7 @@ for {set round 0} {$round < $attempts} {incr round} {
     set moved 0
     dict for {iterm pin} $pins {
         if {$round > 0} {
-            lassign [sram_leads $pin $iterm] late early
+            lassign [sram_leads $iterm [dict get $pin registers]] late early
             if {[window_miss $late $slow_window] == 0 && [window_miss $early $fast_window] == 0} continue
         }
         set registers [dict get $pin registers]
@@ -239,7 +220,7 @@ foreach step [lrange $trim_cells 1 end] {
     set swapped {}
     dict for {iterm pin} $pins {
         if {[dict exists $frozen $iterm]} continue
-        lassign [sram_leads $pin $iterm] late early
+        lassign [sram_leads $iterm [dict get $pin registers]] late early
         if {$late <= [lindex $lead_window 1] || $early < [lindex $fast_window 0]} continue
         set hang [[dict get $pin input] getInst]
         dict lappend swapped $iterm [[$hang getMaster] getName]
@@ -250,7 +231,7 @@ foreach step [lrange $trim_cells 1 end] {
 
     # A step that takes the fast lead below the window is undone
     dict for {iterm cell} $swapped {
-        lassign [sram_leads [dict get $pins $iterm] $iterm] late early
+        lassign [sram_leads $iterm [dict get $pins $iterm registers]] late early
         if {$early < [lindex $lead_window 0]} {
             [[dict get $pins $iterm input] getInst] swapMaster [[ord::get_db] findMaster [lindex $cell 0]]
             dict set frozen $iterm 1
@@ -261,7 +242,7 @@ foreach step [lrange $trim_cells 1 end] {
 estimate_parasitics -placement
 
 dict for {iterm pin} $pins {
-    lassign [sram_leads $pin $iterm] late early
+    lassign [sram_leads $iterm [dict get $pin registers]] late early
     puts [format "Clock: %-26s %-5s on %-40s lead %.3f ns late, %.3f ns early, over %d registers" \
         [[$iterm getInst] getName] [[$iterm getMTerm] getName] \
         [[[dict get $pin input] getNet] getName] $late $early [llength [dict get $pin registers]]]
