@@ -12,13 +12,20 @@ set_propagated_clock [all_clocks]
 #  Sign-off parasitics
 # ----------------------------------------------------------------------------
 
-foreach corner {slow fast} {
-    set spef [lindex [glob -nocomplain $::env(ECO_SPEF)/*$corner*.spef] 0]
-    if {$spef eq ""} {
-        utl::error FLW 141 "no $corner parasitics in $::env(ECO_SPEF)"
+# A pin that is connected again loses its node in the parasitics, so the
+# extraction is read again once the netlist edits below are done.
+proc read_parasitics {} {
+    foreach corner {slow fast} {
+        set spef [lindex [glob -nocomplain $::env(ECO_SPEF)/*$corner*.spef] 0]
+        if {$spef eq ""} {
+            utl::error FLW 141 "no $corner parasitics in $::env(ECO_SPEF)"
+        }
+        read_spef -corner $corner $spef
     }
-    read_spef -corner $corner $spef
 }
+
+source [file join [file dirname [info script]] clock_common.tcl]
+read_parasitics
 set scan_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $scan_ports
 report_worst_slack -max
@@ -39,38 +46,183 @@ remove_fillers
 global_route -start_incremental
 
 # ----------------------------------------------------------------------------
+#  Netlist edits
+# ----------------------------------------------------------------------------
+
+# Nets whose pins change without a new, moved or resized cell on them; their
+# wires are routed again with the others.
+set ::rewired {}
+
+proc rewire {iterm net} {
+    dict set ::rewired [[$iterm getNet] getName] [$iterm getNet]
+    dict set ::rewired [$net getName] $net
+    $iterm disconnect
+    $iterm connect $net
+}
+
+proc distance_um {inst other} {
+    lassign [centre $inst] x y
+    lassign [centre $other] other_x other_y
+    return [expr {double(abs($x - $other_x) + abs($y - $other_y)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}
+
+# Nets behind a clock port through buffers only, leaving out the nets that
+# an SRAM clock pin's own buffer drives. The tree builder's dummy loads
+# drive nothing.
+proc buffer_tree {port} {
+    set found {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        set driver [driver_of $net]
+        if {$driver ne "" && ![string match *_hang [[$driver getInst] getName]]} {
+            lappend found $net
+        }
+        foreach iterm [loads_of $net] {
+            if {[is_buffer [$iterm getInst]]} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}
+
+# ----------------------------------------------------------------------------
+#  Register clock pins far from their tree net
+# ----------------------------------------------------------------------------
+
+# The tree builder leaves a few registers on upper tree nets, and one of them
+# (u_reader3.capture_channels[10] in eco5) sat 630 um from its driver with
+# 348 ps of clock slew at the typical corner, 408 ps at the slow one, against
+# 150 ps. A register whose clock pin reads more than clock_slew_bound ns at
+# the slow corner moves to the nearest tree net that drives registers and
+# has a free load; registers behind a clock gate stay where they are.
+# 0.18 ns at the slow corner is 150 ps at the typical one, by the ratio of
+# eco5's worst pin; the next worst pin read 0.178 ns there.
+set clock_slew_bound 0.18
+set clock_moves 0
+foreach port {core_clk lclk0 lclk1 lclk2 lclk3 reg_clk} {
+    set leaves {}
+    set tree [buffer_tree $port]
+    foreach net $tree {
+        set loads [loads_of $net]
+        if {[llength $loads] >= 8} continue
+        set registers 0
+        foreach iterm $loads {
+            if {[[[$iterm getInst] getMaster] isSequential] && ![[[$iterm getInst] getMaster] isBlock]} { incr registers }
+        }
+        if {$registers > 0} { dict set leaves $net [llength $loads] }
+    }
+    foreach iterm [clock_sinks $port] {
+        set inst [$iterm getInst]
+        if {[[$inst getMaster] isBlock] || [is_gate $inst]} continue
+        if {[lsearch -exact $tree [$iterm getNet]] < 0} continue
+        set pin [sta::find_pin [$inst getName]/[[$iterm getMTerm] getName]]
+        set slew [get_property $pin slew_max]
+        if {$slew <= $clock_slew_bound} continue
+
+        set best ""
+        dict for {net count} $leaves {
+            if {$net eq [$iterm getNet] || $count >= 8} continue
+            set length [distance_um [[driver_of $net] getInst] $inst]
+            if {$best eq "" || $length < [lindex $best 1]} { set best [list $net $length] }
+        }
+        if {$best eq ""} {
+            utl::warn FLW 142 "no tree net with a free load for [$inst getName]"
+            continue
+        }
+        lassign $best net length
+        puts [format "ECO: %s clock slew %.3f ns on %s, moved to %s (driver %.0f um away)" \
+            [$inst getName] $slew [[$iterm getNet] getName] [$net getName] $length]
+        rewire $iterm $net
+        dict incr leaves $net
+        incr clock_moves
+    }
+}
+puts "ECO: $clock_moves register clock pins moved"
+
+# ----------------------------------------------------------------------------
 #  SRAM clock leads
 # ----------------------------------------------------------------------------
 
 # Each SRAM clock pin must lead the mean of its flip-flops by 0.2 to 0.5 ns
-# at both corners. On the extracted parasitics every cell of lead_cells is
-# tried as the pin's own buffer, and the one that leaves both leads
-# furthest inside the window is kept.
-source [file join [file dirname [info script]] clock_common.tcl]
+# at both corners. The fast lead is about 0.44 of the slow one, so both lie
+# inside only for a slow lead of about 0.455 to 0.5 ns. On the extracted
+# parasitics every cell of lead_cells is tried as the pin's own buffer, fed
+# from its own tree net, and the cell that leaves both leads furthest inside
+# the window is kept. For a pin that no cell brings inside, every tree net of
+# its clock with a free load whose driver lies within lead_reach um is tried
+# as well; the reach keeps the clock slew of the longer wire to the buffer
+# inside its limit. The wire from such a net to the buffer is not in the parasitics:
+# connected again to its own net, u_ram_channels3's B_CLK buffer lost 18 ps
+# at the slow corner and 12 ps at the fast one over 357 um, so a new feed's
+# leads are cut by lead_wire ns per um at each corner, and it must gain
+# lead_gain ns of margin over the old one.
+set lead_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+set lead_reach 500
+set lead_wire  {0.050e-3 0.034e-3}
+set lead_gain  0.01
 
-set lead_cells  {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+# Margin of both leads inside the window, each lead less its own cut
+proc lead_margin {iterm registers cut} {
+    lassign [sram_leads $iterm $registers] late early
+    set late  [expr {$late - [lindex $cut 0]}]
+    set early [expr {$early - [lindex $cut 1]}]
+    return [list [expr {min($late - 0.2, 0.5 - $late, $early - 0.2, 0.5 - $early)}] $late $early]
+}
+
+# The best cell for the hang buffer on its present feed: {cell margin late early}
+proc best_cell {hang iterm registers cells {cut {0 0}}} {
+    set best ""
+    foreach cell $cells {
+        $hang swapMaster [[ord::get_db] findMaster $cell]
+        lassign [lead_margin $iterm $registers $cut] margin late early
+        if {$best eq "" || $margin > [lindex $best 1]} {
+            set best [list $cell $margin $late $early]
+        }
+    }
+    return $best
+}
+
 foreach inst [$block getInsts] {
     if {[[$inst getMaster] getName] ne $::sram_master} continue
-    foreach {pin patterns} {A_CLK {A_ADDR* A_DIN* A_MEN A_WEN} B_CLK {B_ADDR* B_MEN B_REN B_DOUT*}} {
+    regexp {([0-9])\.u_sram$} [$inst getName] -> link
+    foreach {pin port patterns} [list \
+        A_CLK lclk$link {A_ADDR* A_DIN* A_MEN A_WEN} \
+        B_CLK core_clk  {B_ADDR* B_MEN B_REN B_DOUT*}] {
         set iterm [$inst findITerm $pin]
         set hang [[driver_of [$iterm getNet]] getInst]
         set original [[$hang getMaster] getName]
         if {[lsearch -exact $lead_cells $original] < 0} continue
         set registers [register_clocks $inst $patterns]
+        set input [$hang findITerm A]
+        set feed [$input getNet]
 
-        set best ""
-        foreach cell $lead_cells {
-            $hang swapMaster [[ord::get_db] findMaster $cell]
-            lassign [sram_leads $iterm $registers] late early
-            set margin [expr {min($late - 0.2, 0.5 - $late, $early - 0.2, 0.5 - $early)}]
-            if {$best eq "" || $margin > [lindex $best 1]} {
-                set best [list $cell $margin $late $early]
+        set best [linsert [best_cell $hang $iterm $registers $lead_cells] 0 $feed]
+        set kept [lindex $best 2]
+        set trials [expr {$kept < 0 ? [buffer_tree $port] : {}}]
+        foreach net $trials {
+            if {$net eq $feed || [llength [loads_of $net]] >= 8} continue
+            set length [distance_um [[driver_of $net] getInst] $hang]
+            if {$length > $lead_reach} continue
+            $input disconnect
+            $input connect $net
+            set cut [lmap per_um $lead_wire { expr {$per_um * $length} }]
+            set trial [best_cell $hang $iterm $registers $lead_cells $cut]
+            if {[lindex $trial 1] > [lindex $best 2] && [lindex $trial 1] > $kept + $lead_gain} {
+                set best [linsert $trial 0 $net]
             }
         }
-        lassign $best cell margin late early
+        lassign $best net cell margin late early
+        if {[llength $trials] > 0} {
+            $input disconnect
+            $input connect $feed
+        }
+        if {$net ne $feed} { rewire $input $net }
         $hang swapMaster [[ord::get_db] findMaster $cell]
-        puts [format "ECO: %s/%s leads by %.3f and %.3f ns with %s, was %s" [$inst getName] $pin \
-            $late $early $cell $original]
+        puts [format "ECO: %s/%s leads by %.3f and %.3f ns with %s on %s, was %s on %s" [$inst getName] $pin \
+            $late $early $cell [$net getName] $original [$feed getName]]
     }
 }
 
@@ -80,9 +232,15 @@ foreach inst [$block getInsts] {
 
 # The driver of every net with a pin over the slew limit on the extracted
 # wires is swapped for the next stronger cell of its kind, in up to three
-# rounds. No buffer is inserted, because its new nets would have no
-# parasitics here. scan_en and test_mode stay free, as sign-off judges slew
-# on their trees too.
+# rounds, against 90% of the constraints' limit, as the wires of a resized
+# driver and the antenna diodes of the routing that follows add some slew
+# (eco6 left five pins at 1.013 ns behind a buf_16 whose net gained four
+# diodes). A logic cell with no stronger size (in eco5 two a22oi_1 gates,
+# each 170 um or more from its load, at 1.08 ns) gets a buf_4 beside it that
+# drives the net's loads. A buffer with no stronger size keeps the half of
+# its loads nearer to it, and the far half moves behind a buf_8 halfway to
+# them. scan_en and test_mode stay free, as sign-off judges slew on their
+# trees too.
 proc stronger {master} {
     if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} { return "" }
     foreach next {2 4 8 16} {
@@ -93,7 +251,7 @@ proc stronger {master} {
     return ""
 }
 
-for {set round 0} {$round < 3} {incr round} {
+proc slew_drivers {} {
     with_output_to_variable report { report_check_types -max_slew -violators }
     set drivers {}
     foreach line [split $report \n] {
@@ -104,9 +262,28 @@ for {set round 0} {$round < 3} {incr round} {
             set pin [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"]
         }
         foreach driver $pin {
-            dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] 1
+            dict set drivers [sta::sta_to_db_inst [get_cells -of_objects $driver]] [get_full_name $driver]
         }
     }
+    return $drivers
+}
+
+proc mean_location {iterms} {
+    set xs [lmap iterm $iterms { lindex [centre [$iterm getInst]] 0 }]
+    set ys [lmap iterm $iterms { lindex [centre [$iterm getInst]] 1 }]
+    return [list [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]]
+}
+
+set sdc [open $::env(RESULTS_DIR)/6_final.sdc]
+set constraints [read $sdc]
+close $sdc
+if {![regexp {set_max_transition\s+([0-9.]+)\s+\[current_design\]} $constraints -> slew_limit]} {
+    utl::error FLW 143 "no max transition in 6_final.sdc"
+}
+set_max_transition [expr {0.9 * $slew_limit}] [current_design]
+
+for {set round 0} {$round < 3} {incr round} {
+    set drivers [slew_drivers]
     set swapped 0
     foreach inst [dict keys $drivers] {
         set master [stronger [[$inst getMaster] getName]]
@@ -114,9 +291,39 @@ for {set round 0} {$round < 3} {incr round} {
         $inst swapMaster $master
         incr swapped
     }
-    puts "ECO: slew round $round, [dict size $drivers] drivers over the limit, $swapped made stronger"
+    puts "ECO: slew round $round, [dict size $drivers] drivers over [expr {0.9 * $slew_limit}] ns, $swapped made stronger"
     if {$swapped == 0} break
 }
+
+set inserted 0
+dict for {inst pin} [slew_drivers] {
+    if {[stronger [[$inst getMaster] getName]] ne ""} continue
+    set net [[$inst findITerm [lindex [split $pin /] end]] getNet]
+    if {[$net getSigType] eq "CLOCK"} continue
+    set loads [loads_of $net]
+    set name [string map {. _ / _ \\ {} [ {} ] {}} [$inst getName]]_slew
+    lassign [centre $inst] x y
+    if {[is_buffer $inst] && [llength $loads] > 1} {
+        set items [lmap iterm $loads { list $iterm {*}[centre [$iterm getInst]] }]
+        set far ""
+        foreach group [split_groups $items [expr {([llength $loads] + 1) / 2}]] {
+            set group [lmap item $group { lindex $item 0 }]
+            lassign [mean_location $group] group_x group_y
+            set length [expr {abs($group_x - $x) + abs($group_y - $y)}]
+            if {$far eq "" || $length > [lindex $far 1]} { set far [list $group $length $group_x $group_y] }
+        }
+        lassign $far loads length group_x group_y
+        set buffered [place_buffer $name sg13g2_buf_8 [expr {($x + $group_x) / 2}] [expr {($y + $group_y) / 2}] $net SIGNAL]
+    } else {
+        set buffered [place_buffer $name sg13g2_buf_4 $x $y $net SIGNAL]
+    }
+    foreach iterm $loads { rewire $iterm $buffered }
+    puts "ECO: [$inst getName] ([[$inst getMaster] getName]) drives [llength $loads] loads through $name"
+    incr inserted
+}
+puts "ECO: $inserted slew buffers inserted"
+set_max_transition $slew_limit [current_design]
+read_parasitics
 
 # Hold is repaired with scan_en and test_mode free, so that the shift paths
 # are seen, and setup in the functional mode that sign-off times. Design
@@ -163,6 +370,7 @@ foreach inst [$block getInsts] {
         if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
     }
 }
+foreach net [dict values $::rewired] { dict set touched [$net getName] $net }
 foreach net [dict values $touched] {
     if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
 }
