@@ -35,6 +35,8 @@ route4    3f7fc79   route   +0.091     ..        ..         0.00      -0.037    
 eco4      dbfcd19   eco     -0.615     ..        ..         -1.31     -0.213    0      ..
 signoff3  dbfcd19   full    -0.615     ..        ..         -1.31     -0.213    0      1,107,749
 eco5      5731b7b   eco     +0.241     ..        ..         0.00      +0.004    ..     ..
+eco6      ..        eco     +0.241     ..        ..         0.00      +0.041    0      ..
+eco7      1ad6b58   eco     +0.241     ..        ..         0.00      +0.035    0      ..
 ========  ========  ======  =========  ========  =========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -81,3 +83,8 @@ Notes on the runs:
   and slew. eco5 ran the corrected ECO on route4's database and was judged
   by sign-off's slack, electrical and clocks checks (record signoff3). From
   route4 on, cell area is the standard-cell area of the final database.
+- eco6 and eco7 ran the ECO on route4's database again, to clear the slew
+  pins and the clock pin that eco5 left (record eco6). eco6 ran a draft of
+  the ECO of commit 1ad6b58, without its 90% slew target, its buffer split
+  and its feed cut. Both were judged by sign-off's slack, electrical and
+  clocks checks, and eco7 passed all three.
