@@ -21,7 +21,8 @@ floorplan, clocks and budgets in the Prescott-CSE specification.
 The views are built from the final routed database with ``make views`` and
 are written to build/orfs/views, or to the folder named by VIEWS. They are
 handed over and not committed. Up to four sessions of one thread run side by
-side, and a build takes about 7 minutes. The files are listed below.
+side, and a build took 5 minutes in run signoff5. The files are listed
+below.
 
 ==========================  ===================================================
 File                        Contents
@@ -81,12 +82,12 @@ every arc. The top level must note the following:
 - The models hold the block's clock insertion (min_clock_tree_path and
   max_clock_tree_path), and the output arcs include it only with propagated
   clocks. With ideal clocks the late clock-to-output of match_data[8] reads
-  0.32 ns at the slow corner in place of 2.76 ns.
+  0.32 ns at the slow corner in place of 2.76 ns (views of run route2).
 - The models carry no derate. The top's -cell_delay derates scale the
   clock-to-output arcs but not the setup and hold arcs, which are therefore
   smaller than flat timing with the block's 5% derates: by 47 to 50 ps on the
   lanes and up to 190 ps on core_clk ports at the slow corner, and by 20 to
-  78 ps at the fast corner.
+  78 ps at the fast corner (views of run route2).
 - Reset inputs have setup arcs against every clock that they reach, in place
   of the block's set_max_delay bound.
 
@@ -150,23 +151,26 @@ In the shift mode the tester drives all six clock pins at 25 MHz. The block
 contains its own clock trees, and their insertion delays are part of its
 Liberty models. The table below gives the insertion delay of each clock from
 its pin to the flip-flops, late latency at the slow and fast corners on the
-flow's extraction of run eco5, so that the chip's tree can balance to it.
+flow's extraction of the release layout (run signoff5), so that the chip's
+tree can balance to it.
 
 =========  ====================  ====================
 Clock      Slow corner (ns)      Fast corner (ns)
 =========  ====================  ====================
-core_clk   2.053 to 2.603        0.934 to 1.266
-lclk0      1.062 to 1.190        0.467 to 0.526
-lclk1      1.125 to 1.253        0.494 to 0.572
-lclk2      1.149 to 1.204        0.505 to 0.538
+core_clk   2.053 to 2.601        0.934 to 1.272
+lclk0      1.085 to 1.186        0.476 to 0.526
+lclk1      1.149 to 1.273        0.505 to 0.572
+lclk2      1.150 to 1.204        0.505 to 0.538
 lclk3      1.168 to 1.228        0.511 to 0.540
 reg_clk    1.127 to 1.218        0.489 to 0.549
 =========  ====================  ====================
 
 Each SRAM clock pin leads the mean of the flip-flops at its pins by 0.2 to
-0.5 ns, so that the SRAM inputs keep their hold margin. In eco5, 13 of the
-16 pins do so at both corners, and three do not (signoff/pending). The leads
-are inside the block and need nothing from the chip.
+0.5 ns, so that the SRAM inputs keep their hold margin. In run signoff5, 15
+of the 16 pins do so at each corner: u_ram_time3's B_CLK leads by 0.529 ns
+at the slow corner and u_ram_channels0's A_CLK by 0.198 ns at the fast one
+(signoff/pending). Sign-off's hold check passes at both pins at every corner.
+The leads are inside the block and need nothing from the chip.
 
 4 Port timing
 =============

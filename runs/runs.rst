@@ -37,6 +37,12 @@ signoff3  dbfcd19   full    -0.615     ..        ..         -1.31     -0.213    
 eco5      5731b7b   eco     +0.241     ..        ..         0.00      +0.004    ..     ..
 eco6      ..        eco     +0.241     ..        ..         0.00      +0.041    0      ..
 eco7      1ad6b58   eco     +0.241     ..        ..         0.00      +0.035    0      ..
+route5    025748b   route   +0.091     ..        ..         0.00      -0.037    0      ..
+eco8      2f78f7d   eco     +0.24      ..        ..         0.00      +0.05     0      ..
+signoff4  2f78f7d   full    ..         ..        ..         ..        ..        ..     ..
+route6    391ff58   route   +0.091     ..        ..         0.00      -0.037    0      ..
+eco9      391ff58   eco     +0.24      ..        ..         0.00      +0.05     0      ..
+signoff5  391ff58   full    +0.241     ..        ..         0.00      +0.035    0      1,107,622
 ========  ========  ======  =========  ========  =========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -88,3 +94,12 @@ Notes on the runs:
   the ECO of commit 1ad6b58, without its 90% slew target, its buffer split
   and its feed cut. Both were judged by sign-off's slack, electrical and
   clocks checks, and eco7 passed all three.
+- signoff4 is one ``make signoff`` from a clean checkout of 025748b, with
+  the ECO and pending list of 2f78f7d pulled in before the ECO. route5 and
+  eco8 are its routed database and ECO, whose figures equal route4's and
+  eco7's. The machine was restarted during its sign-off run, which ended it
+  with no verdict and removed its results (record signoff4).
+- signoff5 is one ``make signoff`` from a clean checkout of 391ff58, on a
+  new machine with an empty build folder and HOME. route6 and eco9 are its
+  routed database and ECO (record signoff5). The ECO rows give the flow's
+  own final report, at two decimals, on sign-off's extraction.

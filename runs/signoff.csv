@@ -1,15 +1,15 @@
 name,figure,value
 prescott,bench_merge_mrecords_per_s,120.005
-prescott,cell_area_um2,1.10775e+06
+prescott,cell_area_um2,1.10762e+06
 prescott,core_area_um2,3.84153e+06
 prescott,die_area_um2,3.92689e+06
 prescott,excepted_endpoints,12116
 prescott,exceptions,14
-prescott,hold_slack_ns,-0.212553
+prescott,hold_slack_ns,0.034584
 prescott,max_delays_ns,8.333
 prescott,period_ns,8.333
-prescott,power_mw,31.6756
-prescott,setup_slack_ns,-0.614773
+prescott,power_mw,31.7095
+prescott,setup_slack_ns,0.241157
 prescott,synth_cells,39671
 prescott,timed_endpoints,49568
-prescott,wire_length_um,4.64697e+06
+prescott,wire_length_um,4.63345e+06
