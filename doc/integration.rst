@@ -272,16 +272,18 @@ Metal5 only.
 The block's static IR drop is at most 3% per rail, measured from its
 TopMetal1 pins to the cells. This is the block's share of the chip's budget.
 The drop of the chip's grid up to the block's pins adds to it and must fit in
-the rest of the chip's budget. In run signoff3 the block drew 31.7 mW in the
-bench's sustained workload (19.2 mW of it in the clock network) and dropped
-2.1 mV, 0.18% of the supply, from its pins.
+the rest of the chip's budget. In run signoff5 the block drew 31.71 mW in
+the bench's sustained workload (19.22 mW of it in the clock network, 1.24 mW
+in the SRAMs and 0.02 mW of leakage) and dropped 2.16 mV, 0.18% of the
+supply, from its pins.
 
 9 Scan access
 =============
 
 The block has 13 scan chains on scan_in[12:0] and scan_out[12:0], each
 within one clock domain, so no chain needs a lockup latch. The chains are
-listed in the table below.
+listed in the table below, with the lengths that the scan check read from
+the release layout (run signoff5).
 
 =========  ===========  ================  ==============================
 Chains     Clock        Flip-flops each   Ports
@@ -299,7 +301,8 @@ separate timing mode, and at 25 MHz it has more time on every clock than
 the func mode. test_mode bypasses the reset synchronizers, so each reset
 acts directly from its pin while test_mode is 1. In operation the chip holds
 scan_en and test_mode at 0, and the scan inputs may be tied. Every scan
-port has a buffer beside its pin, and scan_en (9,388 sinks) and test_mode
+port has a buffer beside its pin, and scan_en (9,388 sinks: 9,170 scan
+flip-flops and 218 clock gates in run signoff5) and test_mode
 reach their sinks through buffer trees inside the block.
 
 10 Not checked

@@ -43,6 +43,7 @@ signoff4  2f78f7d   full    ..         ..        ..         ..        ..        
 route6    391ff58   route   +0.091     ..        ..         0.00      -0.037    0      ..
 eco9      391ff58   eco     +0.24      ..        ..         0.00      +0.05     0      ..
 signoff5  391ff58   full    +0.241     ..        ..         0.00      +0.035    0      1,107,622
+release5  1c9c694   full    +0.241     ..        ..         0.00      +0.035    0      1,107,622
 ========  ========  ======  =========  ========  =========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -103,3 +104,6 @@ Notes on the runs:
   new machine with an empty build folder and HOME. route6 and eco9 are its
   routed database and ECO (record signoff5). The ECO rows give the flow's
   own final report, at two decimals, on sign-off's extraction.
+- release5 is the release run of sign-off (``--release``) on signoff5's
+  layout, from the project checkout with the locked limits compared (record
+  signoff5).
