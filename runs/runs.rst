@@ -44,6 +44,7 @@ route6    391ff58   route   +0.091     ..        ..         0.00      -0.037    
 eco9      391ff58   eco     +0.24      ..        ..         0.00      +0.05     0      ..
 signoff5  391ff58   full    +0.241     ..        ..         0.00      +0.035    0      1,107,622
 release5  1c9c694   full    +0.241     ..        ..         0.00      +0.035    0      1,107,622
+eco10     391ff58   eco     +0.241     ..        ..         0.00      +0.048    0      ..
 ========  ========  ======  =========  ========  =========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -107,3 +108,7 @@ Notes on the runs:
 - release5 is the release run of sign-off (``--release``) on signoff5's
   layout, from the project checkout with the locked limits compared (record
   signoff5).
+- eco10 ran the ECO a second time on signoff5's layout with sign-off's
+  extraction of it, as a trial, and was judged by sign-off's parasitics,
+  slack, electrical and clocks checks and the own clock report (record
+  eco10).
