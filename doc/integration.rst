@@ -16,7 +16,7 @@ ports and registers are specified in the interface specification, and its
 floorplan, clocks and budgets in the Prescott-CSE specification.
 
 These notes go with release 1.0 of the block, whose layout is that of run
-signoff5 (runs/signoff5.rst). The figures below are from that run unless
+signoff5 (record signoff5). The figures below are from that run unless
 another run is named.
 
 1 Views
