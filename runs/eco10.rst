@@ -3,9 +3,9 @@
     eco10.rst    A second ECO round on the SRAM clock leads
    ============================================================================
 
-##################################################
+####################################################
 eco10: the ECO run again on its own extracted result
-##################################################
+####################################################
 
 signoff5's layout misses two of the 32 SRAM clock leads (record signoff5):
 u_ram_time3's B_CLK leads by 0.529 ns at the slow corner and

@@ -43,8 +43,9 @@ Sign-off started at 13:43 and ended at 14:45.
 Global routing used 45.73% of Metal2, 36.42% of Metal3, 29.84% of Metal4
 and 9.66% of Metal5, with no overflow. Detailed routing took three rounds of
 antenna repair (72, 7 and 1 violations) and ended with 0 violations. Every
-figure up to the routed database equals those of signoff3 and signoff4, so
-route6 is route4 built again, and the runs repeat exactly at 8 threads.
+stage figure up to the routed database equals signoff3's (and signoff4's up
+to global route), so route6 reads as route4 built again at 8 threads; the
+databases themselves were not compared.
 
 2 ECO
 =====
