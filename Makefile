@@ -32,7 +32,7 @@ finish:    $(RESULTS)/6_final.gds
 synth_INPUTS     = flow/config.mk $(VERILOG_FILES) $(SDC)
 floorplan_INPUTS = flow/config.mk flow/layer_rc.tcl flow/outline.tcl flow/scan_replace.tcl flow/tracks.tcl \
                    flow/fastroute.tcl flow/macros.tcl flow/pins.tcl flow/pdn.tcl
-place_INPUTS     = flow/config.mk flow/netlist.tcl flow/scan_stitch.tcl flow/scan_enable.tcl
+place_INPUTS     = flow/config.mk flow/netlist.tcl flow/scan_stitch.tcl flow/scan_enable.tcl flow/spares.tcl
 cts_INPUTS       = flow/config.mk flow/netlist.tcl flow/clock_common.tcl flow/clock_trunk.tcl flow/post_cts.tcl $(SDC)
 route_INPUTS     = flow/config.mk flow/global_route.tcl
 finish_INPUTS    = flow/config.mk flow/final_timing.tcl
@@ -74,10 +74,18 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # ============================================================================
 
 # The routed database is extracted by sign-off's own parasitics step, and
-# the ECO repairs it against those parasitics in the flow variant eco.
-# Sign-off and the own checks then judge the ECO's database.
+# the ECO repairs it against those parasitics in the flow variant eco. A
+# buffer that the first round moves to a new feed brings a wire that is not
+# in the extraction it read, so its prediction of the SRAM clock leads is
+# off (record eco10). The first round's database is therefore extracted
+# again, by the same step into a folder of its own, and a second round in
+# the variant eco2 chooses the SRAM clock buffers' cells on that extraction
+# and moves no feed. Sign-off and the own checks judge the second round's
+# database.
 ECO_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/prescott/eco
+ECO2_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/prescott/eco2
 ECO_SPEF     = $(WORK_HOME)/routed_parasitics/parasitics
+ECO2_SPEF    = $(WORK_HOME)/eco_parasitics/parasitics
 SIGNOFF_VARS = -D work=$(notdir $(WORK_HOME))
 
 $(ECO_SPEF)/slow_1p08V_125C.spef: $(RESULTS)/6_final.gds
@@ -89,17 +97,32 @@ $(ECO_RESULTS)/6_final.odb: $(ECO_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco.sum
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
 	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	ECO_SPEF=$(ECO_SPEF) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	ECO_ROUND=1 ECO_SPEF=$(ECO_SPEF) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
 	$(ORFS) FLOW_VARIANT=eco do-6_report
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
-eco: $(ECO_RESULTS)/6_final.gds
+$(ECO2_SPEF)/slow_1p08V_125C.spef: $(ECO_RESULTS)/6_final.gds
+	signoff run signoff/prescott.toml $(SIGNOFF_VARS) -D variant=eco --only parasitics \
+	    --out $(WORK_HOME)/eco_parasitics -j $(NUM_CORES)
+	test -s $@
+
+$(ECO2_RESULTS)/6_final.odb: $(ECO2_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco.sum
+	mkdir -p $(ECO2_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/
+	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
+	ECO_ROUND=2 ECO_SPEF=$(ECO2_SPEF) $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+	$(ORFS) FLOW_VARIANT=eco2 do-6_report
+
+$(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco2 do-gds
+
+eco: $(ECO2_RESULTS)/6_final.gds
 
 # The sign-off run and the own checks each run to the end, and the target
 # fails if either failed.
-FINAL_DB = $(ECO_RESULTS)/6_final
+FINAL_DB = $(ECO2_RESULTS)/6_final
 
 signoff: $(FINAL_DB).gds
 	status=0; \
@@ -109,8 +132,8 @@ signoff: $(FINAL_DB).gds
 
 own-checks: $(FINAL_DB).gds
 	status=0; \
-	for check in check-utilization check-four-state check-scan check-clocks check-lanes; do \
-	    $(MAKE) --no-print-directory $$check SCAN_ODB=$(FINAL_DB).odb CLOCK_ODB=$(FINAL_DB).odb \
+	for check in check-utilization check-four-state check-scan check-clocks check-lanes check-spares; do \
+	    $(MAKE) --no-print-directory $$check SCAN_ODB=$(FINAL_DB).odb CLOCK_ODB=$(FINAL_DB).odb SPARES_ODB=$(FINAL_DB).odb \
 	        FOUR_STATE_NETLIST=$(FINAL_DB).v || status=1; \
 	done; exit $$status
 

@@ -469,6 +469,74 @@ TopMetal1 straps. The VDD!, VDDARRAY! and VSS! pins of each SRAM are crossed
 by the Metal5 straps of a macro grid. TopMetal2 is left to the chip. The
 static IR drop is at most 3% on VDD and on VSS.
 
+4.6 Spare cells
+---------------
+
+The block carries spare cells, so that a later logic fix needs new metal and
+via masks only. Each cluster holds the mix below, with every input tied low
+by a tie cell of its own cluster and no output connected.
+
+===============  =====  ====================================================
+Cell             Count  Use
+===============  =====  ====================================================
+sg13g2_nand2_1   1      Two-input NAND
+sg13g2_nor2_1    1      Two-input NOR
+sg13g2_inv_1     2      Inverters
+sg13g2_mux2_1    1      2:1 multiplexer
+sg13g2_a21o_1    1      AND-OR; also an AND or an OR with one input tied
+sg13g2_buf_1     1      Buffer
+sg13g2_sdfrbp_1  1      Scan flip-flop with asynchronous reset
+sg13g2_tielo     3      Ties: one for the flip-flop, two for the seven gates
+===============  =====  ====================================================
+
+The flip-flop's clock, data, scan and reset pins are tied low, so it holds 0
+and sits on no clock tree and no scan chain. A spare put to use must be
+stitched into the chain of its clock. The gates and tie cells are
+dont_touch, so that no repair resizes or removes them. The flip-flop is not,
+since the tree builder stops on a dont_touch register. The stage script
+inserts the clusters after global placement, once the chains are stitched,
+and the place stage's detailed placement legalizes them.
+
+Reach sets the count. A spare is of use only near the logic that it mends,
+and every standard cell is to lie within about 100 um, in a straight line
+between centres, of a cluster. The clusters are placed as follows.
+
+- Logic region, from the SRAM column's east edge to the core's east edge:
+  833 x 2,404 um. A grid of tiles no larger than 160 um gives 6 columns of
+  138.8 um and 16 rows of 150.3 um, with a cluster at the centre of each
+  tile: 96 clusters. The farthest point of a tile is
+  sqrt(69.4^2 + 75.1^2) = 102.3 um from its centre.
+- SRAM column, from the core's west edge to the column's east edge (765 um):
+  cells lie in nine bands across it, the four channels, the three gaps of
+  60 um between pairs and the two ends of the column. Each band gets 4
+  clusters on its centre line, 191.2 um apart, the first in the receiver
+  strip: 36 clusters. In an 80 um channel the farthest cell is
+  sqrt(95.6^2 + 40^2) = 103.6 um from a cluster.
+- Receiver strip, west of the SRAMs: the link resets and port buffers beside
+  each SRAM lie up to 145 um from the nearest band, so a cluster sits in the
+  strip beside the middle of each SRAM: 8 clusters.
+
+That is 140 clusters, 1,120 spare gates and 420 tie cells, with
+140 x 154.2 = 21,591 um2 of cells. Against the 49,812 placed cells and
+1,107,622 um2 of cell area of release 1.0 (run signoff5), the spare gates
+are 2.2% of the cells and the clusters 1.9% of the cell area; the core's
+utilization rises by 0.56 points. About 1% of the cells, 500 gates or 62
+clusters, was the first estimate. Spread over the same area, 62 clusters
+would stand about 200 um apart, reach about 140 um and leave the gaps
+between pairs without spares, so the count follows the reach.
+
+Legalization moves the clusters' cells by a few um, so the worst distance
+measured on a layout lies a little above the grid's figures: 103.4 um on the
+placed database of run place8. The floorplan check counts the spares by
+type, checks their ties, outputs and dont_touch, and measures the worst
+distance from a standard cell to a cluster against a limit of 110 um; a copy
+with one cluster removed fails it (136.8 um, 139 clusters). make signoff
+runs the same items on the final database.
+
+The spares cost no setup at placement: run place8, the placement of this
+stage script, has +0.453 ns of setup at the slow corner, the same as
+release 1.0's placement (run signoff5).
+
 5 Clocks
 ========
 

@@ -2,8 +2,17 @@
 #  eco.tcl    Timing repair on the routed database
 # ============================================================================
 
+# ECO_ROUND 1 repairs the routed database. ECO_ROUND 2 runs on the first
+# round's result, with the extraction of that result: it chooses the cells of
+# the SRAM clock buffers again and moves no feed and no register clock pin,
+# so that the wires it judges on are the wires that stay.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
+set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
+if {$eco_round ni {1 2}} {
+    utl::error FLW 144 "ECO_ROUND is $eco_round, not 1 or 2"
+}
+puts "ECO: round $eco_round"
 
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
@@ -102,7 +111,7 @@ proc buffer_tree {port} {
 # eco5's worst pin; the next worst pin read 0.178 ns there.
 set clock_slew_bound 0.18
 set clock_moves 0
-foreach port {core_clk lclk0 lclk1 lclk2 lclk3 reg_clk} {
+foreach port [expr {$eco_round == 1 ? {core_clk lclk0 lclk1 lclk2 lclk3 reg_clk} : {}}] {
     set leaves {}
     set tree [buffer_tree $port]
     foreach net $tree {
@@ -201,7 +210,7 @@ foreach inst [$block getInsts] {
 
         set best [linsert [best_cell $hang $iterm $registers $lead_cells] 0 $feed]
         set kept [lindex $best 2]
-        set trials [expr {$kept < 0 ? [buffer_tree $port] : {}}]
+        set trials [expr {$kept < 0 && $eco_round == 1 ? [buffer_tree $port] : {}}]
         foreach net $trials {
             if {$net eq $feed || [llength [loads_of $net]] >= 8} continue
             set length [distance_um [[driver_of $net] getInst] $hang]
@@ -223,6 +232,10 @@ foreach inst [$block getInsts] {
         $hang swapMaster [[ord::get_db] findMaster $cell]
         puts [format "ECO: %s/%s leads by %.3f and %.3f ns with %s on %s, was %s on %s" [$inst getName] $pin \
             $late $early $cell [$net getName] $original [$feed getName]]
+        if {$margin < 0} {
+            puts [format "ECO: %s/%s stays %.3f ns outside the window%s" [$inst getName] $pin [expr {-$margin}] \
+                [expr {$eco_round == 2 ? " on its feed, which round 2 does not move" : ""}]]
+        }
     }
 }
 

@@ -132,3 +132,4 @@ dict for {chain insts} $chain_sets {
 
 
 source [file join [file dirname [info script]] scan_enable.tcl]
+source [file join [file dirname [info script]] spares.tcl]

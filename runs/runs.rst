@@ -12,40 +12,40 @@ the slow corner for setup and at the fast corner for hold, with scan_en and
 test_mode at 0. Runs up to placement have ideal clocks and placement
 parasitics. Two dots mark a figure that the stage does not give.
 
-=========  ========  ======  =========  ========  =========  ========  ========  =====  ===========
-Run        Commit    Stage   core WNS   lclk WNS  reg WNS    TNS       Hold WNS  DRC    Cell area
-=========  ========  ======  =========  ========  =========  ========  ========  =====  ===========
-syn1       0bfd2b1   synth   ..         ..        ..         ..        ..        ..     643,125
-place1     bf16993   place   +0.277     +0.915    +9.26      0.00      -0.67     ..     768,101
-syn2       53b3f12   synth   ..         ..        ..         ..        ..        ..     654,048
-place2     53b3f12   place   -0.189     +0.915    +9.248     -0.48     -0.67     ..     785,133
-place3     2680419   place   +0.421     +0.914    +9.223     0.00      -0.66     ..     825,456
-place4     888acf7   place   +0.331     +0.911    +9.278     0.00      -0.68     ..     ..
-place5     69bcd60   place   -0.544     +0.910    +9.287     -1.33     -0.67     ..     ..
-place6     0af6dc9   place   +0.326     +0.908    +9.817     0.00      -0.68     ..     833,425
-route1     b66e425   route   -1.391     ..        ..         -14.6     -0.043    0      ..
-signoff1   b66e425   full    -2.146     ..        ..         -49.8     -0.044    0      ..
-route2     b66e425   route   -0.841     +1.963    +9.794     -2.27     -0.168    0      ..
-signoff2   dd09ac9   full    -1.331     ..        ..         -5.63     -0.107    0      ..
-eco2       dd09ac9   eco     +0.225     +1.963    +9.809     0.00      +0.001    0      ..
-function2  0053c6f   bench   ..         ..        ..         ..        ..        ..     ..
-place7     1e9b6ef   place   +0.487     ..        ..         0.00      ..        ..     ..
-route3     211c636   route   -0.20      ..        ..         ..        -0.03     0      ..
-route4     3f7fc79   route   +0.091     ..        ..         0.00      -0.037    0      1,105,740
-eco4       dbfcd19   eco     -0.615     ..        ..         -1.31     -0.213    0      ..
-signoff3   dbfcd19   full    -0.615     ..        ..         -1.31     -0.213    0      1,107,749
-eco5       5731b7b   eco     +0.241     ..        ..         0.00      +0.004    ..     ..
-eco6       ..        eco     +0.241     ..        ..         0.00      +0.041    0      ..
-eco7       1ad6b58   eco     +0.241     ..        ..         0.00      +0.035    0      ..
-route5     025748b   route   ..         ..        ..         ..        ..        0      ..
-eco8       2f78f7d   eco     +0.24      ..        ..         0.00      +0.05     0      ..
-signoff4   2f78f7d   full    ..         ..        ..         ..        ..        ..     ..
-route6     391ff58   route   +0.09      ..        ..         0.00      -0.04     0      ..
-eco9       391ff58   eco     +0.24      ..        ..         0.00      +0.05     0      ..
-signoff5   391ff58   full    +0.241     ..        ..         0.00      +0.035    0      1,107,622
-release5   1c9c694   full    +0.241     ..        ..         0.00      +0.035    0      1,107,622
-eco10      391ff58   eco     +0.241     ..        ..         0.00      +0.048    0      ..
-=========  ========  ======  =========  ========  =========  ========  ========  =====  ===========
+=========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
+Run        Commit    Stage   core WNS   lclk WNS  reg WNS    TNS       Hold WNS  Overflow  DRC    Cell area
+=========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
+syn1       0bfd2b1   synth   ..         ..        ..         ..        ..        ..        ..     643,125
+place1     bf16993   place   +0.277     +0.915    +9.26      0.00      -0.67     ..        ..     768,101
+syn2       53b3f12   synth   ..         ..        ..         ..        ..        ..        ..     654,048
+place2     53b3f12   place   -0.189     +0.915    +9.248     -0.48     -0.67     ..        ..     785,133
+place3     2680419   place   +0.421     +0.914    +9.223     0.00      -0.66     ..        ..     825,456
+place4     888acf7   place   +0.331     +0.911    +9.278     0.00      -0.68     ..        ..     ..
+place5     69bcd60   place   -0.544     +0.910    +9.287     -1.33     -0.67     ..        ..     ..
+place6     0af6dc9   place   +0.326     +0.908    +9.817     0.00      -0.68     ..        ..     833,425
+route1     b66e425   route   -1.391     ..        ..         -14.6     -0.043    0         0      ..
+signoff1   b66e425   full    -2.146     ..        ..         -49.8     -0.044    0         0      ..
+route2     b66e425   route   -0.841     +1.963    +9.794     -2.27     -0.168    0         0      ..
+signoff2   dd09ac9   full    -1.331     ..        ..         -5.63     -0.107    0         0      ..
+eco2       dd09ac9   eco     +0.225     +1.963    +9.809     0.00      +0.001    ..        0      ..
+function2  0053c6f   bench   ..         ..        ..         ..        ..        ..        ..     ..
+place7     1e9b6ef   place   +0.487     ..        ..         0.00      ..        ..        ..     ..
+route3     211c636   route   -0.20      ..        ..         ..        -0.03     0         0      ..
+route4     3f7fc79   route   +0.091     ..        ..         0.00      -0.037    0         0      1,105,740
+eco4       dbfcd19   eco     -0.615     ..        ..         -1.31     -0.213    ..        0      ..
+signoff3   dbfcd19   full    -0.615     ..        ..         -1.31     -0.213    0         0      1,107,749
+eco5       5731b7b   eco     +0.241     ..        ..         0.00      +0.004    ..        ..     ..
+eco6       ..        eco     +0.241     ..        ..         0.00      +0.041    ..        0      ..
+eco7       1ad6b58   eco     +0.241     ..        ..         0.00      +0.035    ..        0      ..
+route5     025748b   route   ..         ..        ..         ..        ..        0         0      ..
+eco8       2f78f7d   eco     +0.24      ..        ..         0.00      +0.05     ..        0      ..
+signoff4   2f78f7d   full    ..         ..        ..         ..        ..        0         ..     ..
+route6     391ff58   route   +0.09      ..        ..         0.00      -0.04     0         0      ..
+eco9       391ff58   eco     +0.24      ..        ..         0.00      +0.05     ..        0      ..
+signoff5   391ff58   full    +0.241     ..        ..         0.00      +0.035    0         0      1,107,622
+release5   1c9c694   full    +0.241     ..        ..         0.00      +0.035    0         0      1,107,622
+eco10      391ff58   eco     +0.241     ..        ..         0.00      +0.048    ..        0      ..
+=========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
 sign-off runs signoff1 and signoff2 with their own. From place7 on, every
@@ -60,8 +60,13 @@ over every clock.
 
 Cell area is in um2: after synthesis without buffers for the synthesis runs,
 and after scan replacement (place3 also with the tie cells of the floorplan)
-for the placement runs. Slack is in ns. Global-route overflow is not given
-before the first routing run.
+for the placement runs. Slack is in ns. Overflow is the number of global
+routing cells over capacity at the end of the global route stage, read from
+each run's record. A full run shows the overflow of the layout that it
+judged, and a run that stopped before routing has none. An ECO run routes
+its changed nets again with the incremental global route, which prints no
+overflow figure, so its column holds two dots; its detailed route count is
+in the DRC column.
 
 Notes on the runs:
 

@@ -1,5 +1,5 @@
 # ============================================================================
-#  check_floorplan.tcl    Placed block against its floorplan and scan rules
+#  check_floorplan.tcl    Placed block against its floorplan, scan rules and spares
 # ============================================================================
 
 read_db $::env(CHECK_ODB)
@@ -240,6 +240,12 @@ foreach net [$block getNets] {
 }
 verdict layers [expr {[llength $high] == 0}] \
     [expr {[llength $high] ? "above Metal5: [lrange $high 0 9]" : "no signal pin or wire above Metal5"}]
+
+# ----------------------------------------------------------------------------
+#  Spare cells
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] check_spares.tcl]
 
 if {$::failures} {
     puts "check_floorplan: $::failures failed"

@@ -9,6 +9,7 @@ CHECK_OPENROAD ?= openroad -exit -no_splash -no_init -threads 4
 SCAN_ODB           ?= $(RESULTS)/3_place.odb
 FOUR_STATE_NETLIST ?= $(RESULTS)/1_2_yosys.v
 CLOCK_ODB          ?= $(RESULTS)/4_cts.odb
+SPARES_ODB         ?= $(RESULTS)/3_place.odb
 UTILIZATION_ODB    ?= $(RESULTS)/2_floorplan.odb
 
 # Instances that the bad cases delay: one SRAM read clock, and one lane of
@@ -18,7 +19,7 @@ DELAY_LANE ?= u_receiver1.capture_data\[5\]*
 
 .PHONY: check-scan check-scan-bad check-four-state check-four-state-bad \
         check-clocks check-clocks-bad check-lanes check-lanes-bad \
-        check-utilization check-utilization-bad
+        check-utilization check-utilization-bad check-spares check-spares-bad
 
 # ============================================================================
 #  Scan shift
@@ -107,3 +108,22 @@ check-utilization-bad: $(UTILIZATION_ODB)
 	UTILIZATION_ODB=$(CASES)/no_srams.odb $(CHECK_OPENROAD) scripts/utilization.tcl > $(CASES)/utilization.log 2>&1; \
 	    status=$$?; cat $(CASES)/utilization.log; test $$status -ne 0
 	grep -q '^utilization: FAIL, ' $(CASES)/utilization.log
+
+# ============================================================================
+#  Spare cells
+# ============================================================================
+
+# The floorplan check runs the same items on the placed database; this
+# target runs them alone on any database, the final one included.
+check-spares: $(SPARES_ODB)
+	CHECK_ODB=$(SPARES_ODB) $(CHECK_OPENROAD) scripts/check_spares.tcl
+
+# One cluster is removed, so the count and the reach must both fail.
+check-spares-bad: $(SPARES_ODB)
+	mkdir -p $(CASES)
+	CHECK_ODB=$(SPARES_ODB) DAMAGED_ODB=$(CASES)/no_cluster.odb $(CHECK_OPENROAD) tests/cases/damage_spares.tcl
+	CHECK_ODB=$(CASES)/no_cluster.odb $(CHECK_OPENROAD) scripts/check_spares.tcl > $(CASES)/spares.log 2>&1; \
+	    status=$$?; cat $(CASES)/spares.log; test $$status -ne 0
+	grep -Eq '^spares +FAIL 139 clusters' $(CASES)/spares.log
+	grep -Eq '^spares +FAIL worst distance' $(CASES)/spares.log
+	test `grep -c '^spares .*FAIL' $(CASES)/spares.log` -eq 2

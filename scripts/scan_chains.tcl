@@ -136,9 +136,27 @@ proc plain_name {inst} {
 #  Chains
 # ----------------------------------------------------------------------------
 
+# A spare flip-flop (spare_<cluster>_dff) has its clock tied low and joins
+# no chain; it is counted apart. A spare whose clock is not tied counts as a
+# scan register, so that a spare put to use must be stitched.
+proc tied_clock {inst} {
+    set net [[$inst findITerm CLK] getNet]
+    if {$net eq "NULL"} { return 0 }
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[[$iterm getInst] getMaster] getName]]} { return 1 }
+    }
+    return 0
+}
+
 set scan_registers 0
+set spare_registers 0
 foreach inst [$block getInsts] {
-    if {[$inst findITerm SCD] ne "NULL"} { incr scan_registers }
+    if {[$inst findITerm SCD] eq "NULL"} continue
+    if {[string match spare_* [$inst getName]] && [tied_clock $inst]} {
+        incr spare_registers
+    } else {
+        incr scan_registers
+    }
 }
 
 set limit        [llength [$block getInsts]]
@@ -215,6 +233,7 @@ if {$stitched != $scan_registers} {
 } else {
     puts "scan_chains: all $scan_registers scan registers are on a chain"
 }
+puts "scan_chains: $spare_registers spare flip-flops with their clock tied, on no chain"
 
 # Exit status 3 tells the caller that the netlist was written but the chains
 # break a rule, so the shift is still simulated.
