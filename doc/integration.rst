@@ -309,7 +309,54 @@ port has a buffer beside its pin, and scan_en (9,388 sinks: 9,170 scan
 flip-flops and 218 clock gates in run signoff5) and test_mode
 reach their sinks through buffer trees inside the block.
 
-10 Not checked
+10 Spare cells
+==============
+
+The block carries 140 clusters of spare cells for metal-only changes
+(Prescott-CSE specification, section 4.6). Each cluster holds the mix below,
+with every input tied low by a tie cell of the same cluster and no output
+connected. The gates and tie cells are dont_touch; the flip-flop's clock,
+data, scan and reset pins are tied low, so it holds 0, on no clock tree and
+no scan chain.
+
+================  ===========  ======  =========================================
+Cell              Per cluster  Total   Pins
+================  ===========  ======  =========================================
+sg13g2_nand2_1    1            140     A, B, Y
+sg13g2_nor2_1     1            140     A, B, Y
+sg13g2_inv_1      2            280     A, Y
+sg13g2_mux2_1     1            140     A0, A1, S, X
+sg13g2_a21o_1     1            140     A1, A2, B1, X (AND-OR)
+sg13g2_buf_1      1            140     A, X
+sg13g2_sdfrbp_1   1            140     D, SCD, SCE, CLK, RESET_B, Q, Q_N
+sg13g2_tielo      3            420     L_LO
+================  ===========  ======  =========================================
+
+A spare is named ``spare_<cluster>_<kind>`` and its ties
+``spare_<cluster>_tieN``; tie0 serves the flip-flop, tie1 and tie2 the
+gates. The clusters lie as follows:
+
+- spare_logic_cC_rRR: a grid of 6 columns and 16 rows over the logic region,
+  east of the SRAM column, at 138.8 um by 150.3 um, with C counting from the
+  west and RR from the south.
+- spare_bandB_N: four clusters, 191.2 um apart, along each of the nine bands
+  across the SRAM column: band 0 is the bottom end, bands 1, 3, 5 and 7
+  the channels of links 3, 2, 1 and 0, bands 2, 4 and 6 the gaps between
+  pairs, and band 8 the top end. The first of each band lies in the
+  receiver strip, so each link's lclk logic has spares in its channel and
+  beside its pins.
+- spare_strip_u_ram_*: one in the receiver strip beside the middle of each
+  SRAM.
+
+A change that uses a spare connects its inputs and output in metal and
+leaves the rest tied. A spare flip-flop put to use must also be given its
+clock and be stitched into the scan chain of that clock, and the scan check
+then counts it as a scan register. The own checks count the spares by type,
+check their ties, free outputs and dont_touch, and measure the worst
+distance from a standard cell to a cluster, which is to be about 100 um
+(limit 110 um).
+
+11 Not checked
 ==============
 
 The following were not checked, or rest on an estimate:

@@ -19,7 +19,7 @@ DELAY_LANE ?= u_receiver1.capture_data\[5\]*
 
 .PHONY: check-scan check-scan-bad check-four-state check-four-state-bad \
         check-clocks check-clocks-bad check-lanes check-lanes-bad \
-        check-utilization check-utilization-bad check-spares check-spares-bad
+        check-utilization check-utilization-bad check-spares check-spares-bad sram-leads
 
 # ============================================================================
 #  Scan shift
@@ -74,6 +74,23 @@ check-lanes: $(CLOCK_ODB)
 	    CORNER=$$corner TIMING_ODB=$(CLOCK_ODB) LANE_TABLE=$(CHECKS)/lanes_$$corner.txt \
 	        $(CHECK_OPENROAD) scripts/lane_table.tcl || status=1; \
 	done; exit $$status
+
+# The SRAM clock leads that each ECO round predicted, against the own clock
+# report on each round's final database, at both corners
+# (runs/sram_leads.rst). A report that did not finish stops the target.
+LEAD_RUN ?= $(notdir $(WORK_HOME))
+ROUNDS   := $(WORK_HOME)/results/ihp-sg13g2/prescott
+
+sram-leads: $(FINAL_DB).gds
+	mkdir -p $(CHECKS)/leads
+	for round in eco eco2; do for corner in slow fast; do \
+	    CORNER=$$corner TIMING_ODB=$(ROUNDS)/$$round/6_final.odb $(CHECK_OPENROAD) scripts/clock_report.tcl \
+	        > $(CHECKS)/leads/leads_$${round}_$$corner.log 2>&1; \
+	    grep -Eq '^clock_report: (PASS|FAIL)' $(CHECKS)/leads/leads_$${round}_$$corner.log || exit 1; \
+	done; done
+	python3 scripts/sram_leads.py $(LEAD_RUN) $(WORK_HOME)/logs/ihp-sg13g2/prescott/eco/6_0_eco.log \
+	    $(WORK_HOME)/logs/ihp-sg13g2/prescott/eco2/6_0_eco.log $(CHECKS)/leads > $(CHECKS)/sram_leads.rst
+	cp $(CHECKS)/sram_leads.rst runs/sram_leads.rst
 
 # The SRAM's read clock comes late, so its offset must fail.
 check-clocks-bad: $(CLOCK_ODB)
