@@ -153,6 +153,18 @@ foreach centre $centres {
         incr index
     }
 
+    # The supply pins are joined to VDD and VSS before dont_touch is set,
+    # since the later stages' global_connect cannot join a dont_touch cell
+    # (signoff6 left 1,400 spares off the supply nets so).
+    foreach inst $cells {
+        foreach iterm [$inst getITerms] {
+            set type [$iterm getSigType]
+            if {$type in {POWER GROUND}} {
+                $iterm connect [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
+            }
+        }
+    }
+
     # dont_touch on every cell but the flip-flop, and on the gates' tie nets
     foreach inst $cells {
         if {$inst ne $flop} { $inst setDoNotTouch 1 }

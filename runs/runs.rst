@@ -45,6 +45,8 @@ eco9       391ff58   eco     +0.24      ..        ..         0.00      +0.05    
 signoff5   391ff58   full    +0.241     ..        ..         0.00      +0.035    0         0      1,107,622
 release5   1c9c694   full    +0.241     ..        ..         0.00      +0.035    0         0      1,107,622
 eco10      391ff58   eco     +0.241     ..        ..         0.00      +0.048    ..        0      ..
+place8     1ee3d08   place   +0.453     ..        ..         0.00      -0.270    ..        ..     ..
+eco11      1ee3d08   eco     +0.24      ..        ..         0.00      +0.05     ..        0      ..
 =========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -118,3 +120,9 @@ Notes on the runs:
   extraction of it, as a trial, and was judged by sign-off's parasitics,
   slack, electrical and clocks checks and the own clock report (record
   eco10).
+- place8 placed the netlist with the spare cells of commit 1ee3d08, in a
+  build folder that took synthesis and floorplan from signoff5's; its hold
+  figure is with ideal clocks (specification, section 4.6).
+- eco11 ran the second ECO round of commit 1ee3d08 alone on signoff5's
+  layout with sign-off's extraction of it, and gives the flow's final
+  report (record eco11).

@@ -121,6 +121,24 @@ dict for {cluster kinds} $clusters {
         }
     }
 }
+# Supply pins on VDD and VSS: a dont_touch cell added after the power grid
+# is left off them by global_connect unless joined when it is made.
+set supplies 0
+set unpowered {}
+foreach inst [concat [join [lmap kinds [dict values $clusters] { dict values $kinds }]] [dict values $ties]] {
+    foreach iterm [$inst getITerms] {
+        set type [$iterm getSigType]
+        if {$type ni {POWER GROUND}} continue
+        incr supplies
+        set net [$iterm getNet]
+        if {$net eq "NULL" || [$net getName] ne [expr {$type eq "POWER" ? "VDD" : "VSS"}]} {
+            lappend unpowered "[$inst getName]/[[$iterm getMTerm] getName]"
+        }
+    }
+}
+verdict spares [expr {$supplies > 0 && [llength $unpowered] == 0}] \
+    [expr {[llength $unpowered] ? "[llength $unpowered] of $supplies supply pins off VDD and VSS: [lrange $unpowered 0 3]" : "all $supplies supply pins on VDD and VSS"}]
+
 dict for {name tie} $ties {
     if {![$tie isDoNotTouch]} { lappend faults "$name is not dont_touch" }
     set loads [expr {[llength [[[$tie findITerm L_LO] getNet] getITerms]] - 1}]

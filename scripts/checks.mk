@@ -135,7 +135,8 @@ check-utilization-bad: $(UTILIZATION_ODB)
 check-spares: $(SPARES_ODB)
 	CHECK_ODB=$(SPARES_ODB) $(CHECK_OPENROAD) scripts/check_spares.tcl
 
-# One cluster is removed, so the count and the reach must both fail.
+# One cluster is removed and a spare of another is off VDD, so the count,
+# the reach and the supply item must fail.
 check-spares-bad: $(SPARES_ODB)
 	mkdir -p $(CASES)
 	CHECK_ODB=$(SPARES_ODB) DAMAGED_ODB=$(CASES)/no_cluster.odb $(CHECK_OPENROAD) tests/cases/damage_spares.tcl
@@ -143,4 +144,5 @@ check-spares-bad: $(SPARES_ODB)
 	    status=$$?; cat $(CASES)/spares.log; test $$status -ne 0
 	grep -Eq '^spares +FAIL 139 clusters' $(CASES)/spares.log
 	grep -Eq '^spares +FAIL worst distance' $(CASES)/spares.log
-	test `grep -c '^spares .*FAIL' $(CASES)/spares.log` -eq 2
+	grep -Eq '^spares +FAIL 1 of [0-9]+ supply pins off VDD and VSS: spare_logic_c0_r00_nand2/VDD' $(CASES)/spares.log
+	test `grep -c '^spares .*FAIL' $(CASES)/spares.log` -eq 3

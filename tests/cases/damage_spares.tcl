@@ -1,10 +1,11 @@
 # ============================================================================
-#  damage_spares.tcl    Placed block with one spare cluster removed
+#  damage_spares.tcl    Placed block with a spare cluster removed and a spare unpowered
 # ============================================================================
 
 # The spare check must refuse this copy: the cluster in the middle of the
 # logic grid loses all its cells and tie cells, so the count falls short and
-# the cells around it are beyond the reach.
+# the cells around it are beyond the reach, and one spare of another cluster
+# is off its supply net.
 read_db $::env(CHECK_ODB)
 set block [ord::get_db_block]
 
@@ -32,4 +33,14 @@ if {$removed == 0} {
     utl::error FLW 171 "no cluster spare_logic_c2_r08 to remove"
 }
 puts "damage_spares: $removed cells of spare_logic_c2_r08 removed"
+
+# A spare of another cluster also loses its VDD pin.
+set other [$block findInst spare_logic_c0_r00_nand2]
+if {$other eq "NULL"} {
+    utl::error FLW 172 "no spare spare_logic_c0_r00_nand2 to take off VDD"
+}
+$other setDoNotTouch 0
+[$other findITerm VDD] disconnect
+$other setDoNotTouch 1
+puts "damage_spares: spare_logic_c0_r00_nand2/VDD taken off VDD"
 write_db $::env(DAMAGED_ODB)
