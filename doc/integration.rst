@@ -312,8 +312,11 @@ reach their sinks through buffer trees inside the block.
 10 Spare cells
 ==============
 
-The block carries 140 clusters of spare cells for metal-only changes
-(Prescott-CSE specification, section 4.6). Each cluster holds the mix below,
+The layout of release 1.0 has no spare cells. The flow adds 140 clusters
+of spare cells for metal-only changes from commit 1ee3d08 on (Prescott-CSE
+specification, section 4.6), and the first release with them will carry the
+list below; run signoff6 built them but is not a release. Each cluster holds
+the mix below,
 with every input tied low by a tie cell of the same cluster and no output
 connected. The gates and tie cells are dont_touch; the flip-flop's clock,
 data, scan and reset pins are tied low, so it holds 0, on no clock tree and
@@ -352,9 +355,9 @@ A change that uses a spare connects its inputs and output in metal and
 leaves the rest tied. A spare flip-flop put to use must also be given its
 clock and be stitched into the scan chain of that clock, and the scan check
 then counts it as a scan register. The own checks count the spares by type,
-check their ties, free outputs and dont_touch, and measure the worst
-distance from a standard cell to a cluster, which is to be about 100 um
-(limit 110 um).
+check their ties, supply pins, free outputs and dont_touch, and measure
+the worst distance from a standard cell to a cluster, which is to be about
+100 um (limit 110 um; 105.4 um on the final database of run signoff6).
 
 11 Not checked
 ==============

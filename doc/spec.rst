@@ -495,7 +495,9 @@ stitched into the chain of its clock. The gates and tie cells are
 dont_touch, so that no repair resizes or removes them. The flip-flop is not,
 since the tree builder stops on a dont_touch register. The stage script
 inserts the clusters after global placement, once the chains are stitched,
-and the place stage's detailed placement legalizes them.
+joins every spare's supply pins to VDD and VSS before it sets dont_touch,
+since a later global_connect cannot join a dont_touch cell, and the place
+stage's detailed placement legalizes them.
 
 Reach sets the count. A spare is of use only near the logic that it mends,
 and every standard cell is to lie within about 100 um, in a straight line
@@ -525,13 +527,15 @@ clusters, was the first estimate. Spread over the same area, 62 clusters
 would stand about 200 um apart, reach about 140 um and leave the gaps
 between pairs without spares, so the count follows the reach.
 
-Legalization moves the clusters' cells by a few um, so the worst distance
-measured on a layout lies a little above the grid's figures: 103.4 um on the
-placed database of run place8. The floorplan check counts the spares by
+Legalization moves the clusters' cells by a few um, and the clock tree and
+the repairs add cells of their own, so the worst distance measured on a
+layout lies a little above the grid's figures: 103.4 um on the placed
+database of run place8 and 105.4 um on the final database of run signoff6. The floorplan check counts the spares by
 type, checks their ties, outputs and dont_touch, and measures the worst
-distance from a standard cell to a cluster against a limit of 110 um; a copy
-with one cluster removed fails it (136.8 um, 139 clusters). make signoff
-runs the same items on the final database.
+distance from a standard cell to a cluster against a limit of 110 um. It
+also checks that every spare's supply pins are on VDD and VSS. A copy with
+one cluster removed and one spare off VDD fails it (136.8 um, 139 clusters,
+1 supply pin). make signoff runs the same items on the final database.
 
 The spares cost no setup at placement: run place8, the placement of this
 stage script, has +0.453 ns of setup at the slow corner, the same as

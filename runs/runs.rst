@@ -47,6 +47,11 @@ release5   1c9c694   full    +0.241     ..        ..         0.00      +0.035   
 eco10      391ff58   eco     +0.241     ..        ..         0.00      +0.048    ..        0      ..
 place8     1ee3d08   place   +0.453     ..        ..         0.00      -0.270    ..        ..     ..
 eco11      1ee3d08   eco     +0.24      ..        ..         0.00      +0.05     ..        0      ..
+route7     1ee3d08   route   -0.15      ..        ..         -0.15     -0.05     0         0      ..
+eco12      1ee3d08   eco     +0.20      ..        ..         0.00      +0.03     ..        0      ..
+eco13      1ee3d08   eco     +0.20      ..        ..         0.00      +0.05     ..        0      ..
+signoff6   1ee3d08   full    +0.204     ..        ..         0.00      +0.048    0         0      1,130,591
+eco14      1ee3d08   eco     +0.21      ..        ..         0.00      +0.05     ..        0      ..
 =========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -126,3 +131,11 @@ Notes on the runs:
 - eco11 ran the second ECO round of commit 1ee3d08 alone on signoff5's
   layout with sign-off's extraction of it, and gives the flow's final
   report (record eco11).
+- signoff6 is one ``make signoff`` from a clean checkout of 1ee3d08, with
+  the spare cells and both ECO rounds: route7 is its routed database, eco12
+  and eco13 its first and second ECO rounds. It ended SIGNOFF FAIL on grid
+  and ir, since the spare gates were left off VDD and VSS (record
+  signoff6). route7's TNS is the flow's final report's.
+- eco14 ran both ECO rounds on route7 again with feeds up to 900 um, as a
+  trial, and gives the flow's final report of its second round (record
+  eco14).
