@@ -88,32 +88,38 @@ ECO_SPEF     = $(WORK_HOME)/routed_parasitics/parasitics
 ECO2_SPEF    = $(WORK_HOME)/eco_parasitics/parasitics
 SIGNOFF_VARS = -D work=$(notdir $(WORK_HOME))
 
+# Sign-off's extraction of flow variant $(1)'s final database into the
+# folder $(2)
+define extract
+signoff run signoff/prescott.toml $(SIGNOFF_VARS) -D variant=$(1) --only parasitics \
+    --out $(WORK_HOME)/$(2) -j $(NUM_CORES)
+test -s $@
+endef
+
+# ECO round $(1) in the folder of the target, flow variant $(2), on the
+# final database in the folder $(3), against the extraction in $(4)
+define eco_round
+mkdir -p $(@D)
+cp $(3)/6_final.odb $(3)/6_final.sdc $(@D)/
+cp $(3)/6_final.sdc $(@D)/6_1_fill.sdc
+ECO_ROUND=$(1) ECO_SPEF=$(4) $(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+$(ORFS) FLOW_VARIANT=$(2) do-6_report
+endef
+
 $(ECO_SPEF)/slow_1p08V_125C.spef: $(RESULTS)/6_final.gds
-	signoff run signoff/prescott.toml $(SIGNOFF_VARS) -D variant=base --only parasitics \
-	    --out $(WORK_HOME)/routed_parasitics -j $(NUM_CORES)
-	test -s $@
+	$(call extract,base,routed_parasitics)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco.sum
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc $(ECO_RESULTS)/
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_1_fill.sdc
-	ECO_ROUND=1 ECO_SPEF=$(ECO_SPEF) $(ORFS) FLOW_VARIANT=eco run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS) FLOW_VARIANT=eco do-6_report
+	$(call eco_round,1,eco,$(RESULTS),$(ECO_SPEF))
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=eco do-gds
 
 $(ECO2_SPEF)/slow_1p08V_125C.spef: $(ECO_RESULTS)/6_final.gds
-	signoff run signoff/prescott.toml $(SIGNOFF_VARS) -D variant=eco --only parasitics \
-	    --out $(WORK_HOME)/eco_parasitics -j $(NUM_CORES)
-	test -s $@
+	$(call extract,eco,eco_parasitics)
 
 $(ECO2_RESULTS)/6_final.odb: $(ECO2_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco.sum
-	mkdir -p $(ECO2_RESULTS)
-	cp $(ECO_RESULTS)/6_final.odb $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/
-	cp $(ECO_RESULTS)/6_final.sdc $(ECO2_RESULTS)/6_1_fill.sdc
-	ECO_ROUND=2 ECO_SPEF=$(ECO2_SPEF) $(ORFS) FLOW_VARIANT=eco2 run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
-	$(ORFS) FLOW_VARIANT=eco2 do-6_report
+	$(call eco_round,2,eco2,$(ECO_RESULTS),$(ECO2_SPEF))
 
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=eco2 do-gds
