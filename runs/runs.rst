@@ -52,6 +52,7 @@ eco12      1ee3d08   eco     +0.20      ..        ..         0.00      +0.03    
 eco13      1ee3d08   eco     +0.20      ..        ..         0.00      +0.05     ..        0      ..
 signoff6   1ee3d08   full    +0.204     ..        ..         0.00      +0.048    0         0      1,130,591
 eco14      1ee3d08   eco     +0.21      ..        ..         0.00      +0.05     ..        0      ..
+fix6       0803cc6   full    +0.204     ..        ..         0.00      +0.048    0         0      1,130,591
 =========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -139,3 +140,6 @@ Notes on the runs:
 - eco14 ran both ECO rounds on route7 again with feeds up to 900 um, as a
   trial, and gives the flow's final report of its second round (record
   eco14).
+- fix6 ran the full sign-off on signoff6's final database with the spare
+  cells' supply pins joined, as a trial (record signoff6): every check but
+  record, which compares with release 1.0's figures, passed.

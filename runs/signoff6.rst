@@ -158,3 +158,28 @@ stay outside their window, and core_clk's insertion and skew now miss their
 own limits. Record eco14 tried feeds up to 900 um for the leads, the third
 attempt on this layout. Views and the lane table were not rebuilt from this
 run, and no release run was made.
+
+6 Trial fix6
+============
+
+fix6 took signoff6's final database, joined the 2,800 supply pins of the
+spare gates and ties to VDD and VSS (a 20-line odb script, not committed;
+the same joins that commit 0803cc6 makes in the stage script), kept the GDS,
+netlist and constraints, and ran the full sign-off on it from the project
+checkout, with the locked limits compared (``signoff run
+signoff/prescott.toml -D work=fix6 -D variant=eco3 -j 6`` at commit 0803cc6, 67 minutes). It
+ended::
+
+    PASS  grid         7 of 7 items passed, 624 s
+    PASS  ir           2 of 2 items passed, 1528 s
+    PASS  drc          3 of 3 items passed, 3816 s
+    FAIL  record       14 of 16 items passed, 0 s
+            fail cell_area_um2: 1.1306e+06, recorded as 1.1076e+06 (within 2.22e+04)
+            fail excepted_endpoints: 12114, recorded as 12116 (within 0.02)
+    SIGNOFF FAIL prescott (not signed off): 29 passed; failed: record; not applicable: frozen, rebuilt, levels, faults
+
+Every check but record passed. record compares with runs/signoff.csv,
+which holds release 1.0's figures: the spares add 2.1% of cell area, and
+two fewer endpoints are excepted. A make signoff with --record writes the
+new figures. fix6 is a trial on a patched database and not a layout of
+record.
