@@ -121,6 +121,7 @@ proc tie_net {block name} {
 }
 
 set spare_count 0
+set untouchable {}
 foreach centre $centres {
     lassign $centre prefix cx cy
     set cells {}
@@ -153,23 +154,10 @@ foreach centre $centres {
         incr index
     }
 
-    # The supply pins are joined to VDD and VSS before dont_touch is set,
-    # since the later stages' global_connect cannot join a dont_touch cell
-    # (signoff6 left 1,400 spares off the supply nets so).
     foreach inst $cells {
-        foreach iterm [$inst getITerms] {
-            set type [$iterm getSigType]
-            if {$type in {POWER GROUND}} {
-                $iterm connect [$block findNet [expr {$type eq "POWER" ? "VDD" : "VSS"}]]
-            }
-        }
+        if {$inst ne $flop} { lappend untouchable $inst }
     }
-
-    # dont_touch on every cell but the flip-flop, and on the gates' tie nets
-    foreach inst $cells {
-        if {$inst ne $flop} { $inst setDoNotTouch 1 }
-    }
-    foreach net $tie_nets { $net setDoNotTouch 1 }
+    lappend untouchable {*}$tie_nets
 
     # Two rows of cells side by side about the centre; the detailed
     # placement then moves them onto free sites.
@@ -187,6 +175,13 @@ foreach centre $centres {
     }
     incr spare_count [dict size $spare_mix]
 }
+
+# The floorplan's global connections join the spares' supply pins before
+# dont_touch is set on every cell but the flip-flops and on the gates' tie
+# nets, since a later global_connect skips a dont_touch cell (signoff6 left
+# 1,400 spares off the supply nets so).
+global_connect
+foreach object $untouchable { $object setDoNotTouch 1 }
 
 puts [format "Spares: %d clusters, %d spare cells, logic grid %d x %d at %.1f x %.1f um, %d column and strip clusters" \
     [llength $centres] $spare_count $columns $rows [expr {double($width) / $columns / $dbu}] \
