@@ -104,6 +104,132 @@ foreach net [$block getNets] {
 if {$split} { estimate_parasitics -placement }
 
 # ----------------------------------------------------------------------------
+#  Tree buffers and the SRAM column
+# ----------------------------------------------------------------------------
+
+# The SRAMs block Metal1 to Metal4, and Metal5, the one routing layer left
+# over them, runs east-west, so a net between two bands of the column runs
+# round its west or east edge. The tree builder moves a branch point that
+# falls on an SRAM to the nearest free site, which can lie in the band on the
+# far side of the SRAM from the branch's sinks. Then the branch's wires to
+# those sinks go round the column and back: in run signoff6,
+# clknet_5_19_0_core_clk_regs lay north of u_ram_time1 and drove two leaves
+# south of u_ram_channels2, with 1,970 um of wire for a bounding box of
+# 768 um, and their flip-flops came last on core_clk (2.71 ns at the slow
+# corner on the routed database; the same flip-flops had 2.36 ns in run
+# signoff5, whose tree reached them along the column's west edge).
+#
+# A buffer of a register tree (the nets the builder names *_regs) that lies
+# in one band of the column and drives loads in another band gets a copy of
+# itself in that band, at the middle of those loads, fed from its own
+# driver, and those loads move to the copy. A buffer whose loads all lie in
+# one other band moves there instead. Then only the one wire from the
+# driver goes round the column for each band. A copy is made only while the
+# driver has fewer than 8 loads. Buffers are taken from the
+# leaves up, so that their loads have settled first. Delay buffers keep
+# their places, since the builder put them there to lengthen their path.
+set ::column_west 1e12
+set ::column_east -1e12
+set ::column_srams {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] ne $::sram_master} continue
+    set box [$inst getBBox]
+    set ::column_west [expr {min($::column_west, [$box xMin])}]
+    set ::column_east [expr {max($::column_east, [$box xMax])}]
+    lappend ::column_srams [list [$box yMin] [$box yMax]]
+}
+set ::column_srams [lsort -integer -index 0 $::column_srams]
+
+# The band of the column that a point lies in (0 below the lowest SRAM), or
+# "outside"
+proc column_band {point} {
+    lassign $point x y
+    if {$x <= $::column_west || $x >= $::column_east} { return outside }
+    set band 0
+    foreach sram $::column_srams {
+        if {$y < [lindex $sram 0]} { return $band }
+        incr band
+    }
+    return $band
+}
+
+proc clock_buffer_output {inst} {
+    if {![is_buffer $inst]} { return NULL }
+    set net [[$inst findITerm X] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} { return NULL }
+    return $net
+}
+
+proc middle {iterms} {
+    set x 0
+    set y 0
+    foreach iterm $iterms {
+        lassign [centre [$iterm getInst]] load_x load_y
+        incr x $load_x
+        incr y $load_y
+    }
+    return [list [expr {$x / [llength $iterms]}] [expr {$y / [llength $iterms]}]]
+}
+
+proc settle_buffer {inst} {
+    set net [clock_buffer_output $inst]
+    foreach iterm [loads_of $net] {
+        if {[clock_buffer_output [$iterm getInst]] ne "NULL"} { settle_buffer [$iterm getInst] }
+    }
+    set name [$inst getName]
+    if {![string match *_regs [$net getName]] || [string match delaybuf_* $name]} return
+    set own [column_band [centre $inst]]
+    if {$own eq "outside"} return
+
+    set groups {}
+    foreach iterm [loads_of $net] {
+        dict lappend groups [column_band [centre [$iterm getInst]]] $iterm
+    }
+    set across [lsearch -all -inline -not -exact [dict keys $groups] outside]
+    set across [lsearch -all -inline -not -exact $across $own]
+    if {[llength $across] == 0} return
+
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    if {[dict size $groups] == 1} {
+        lassign [middle [dict get $groups $across]] x y
+        lassign [centre $inst] old_x old_y
+        set master [$inst getMaster]
+        $inst setLocation [expr {$x - [$master getWidth] / 2}] [expr {$y - [$master getHeight] / 2}]
+        $inst setPlacementStatus PLACED
+        incr ::settled
+        puts [format "Clock: %-40s moved into band %s, %.0f um" $name $across \
+            [expr {double(abs($x - $old_x) + abs($y - $old_y)) / $dbu}]]
+        return
+    }
+    set input [[$inst findITerm A] getNet]
+    set cell [[$inst getMaster] getName]
+    foreach band $across {
+        if {[llength [loads_of $input]] >= 8} break
+        set group [dict get $groups $band]
+        lassign [middle $group] x y
+        set copy [place_buffer ${name}_band$band $cell $x $y $input]
+        foreach iterm $group {
+            $iterm disconnect
+            $iterm connect $copy
+        }
+        incr ::settled
+        puts [format "Clock: %-40s %d loads in band %s behind a copy" $name [llength $group] $band]
+    }
+}
+
+set ::settled 0
+foreach port {core_clk lclk0 lclk1 lclk2 lclk3 reg_clk} {
+    foreach iterm [loads_of [[$block findBTerm $port] getNet]] {
+        if {[clock_buffer_output [$iterm getInst]] ne "NULL"} { settle_buffer [$iterm getInst] }
+    }
+}
+puts "Clock: $::settled register tree buffers moved or copied into the bands of their loads"
+if {$::settled} {
+    detailed_placement
+    estimate_parasitics -placement
+}
+
+# ----------------------------------------------------------------------------
 #  SRAM clock pins
 # ----------------------------------------------------------------------------
 
