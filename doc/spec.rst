@@ -571,6 +571,18 @@ well. The insertion delay is at most 2.7 ns on every clock, and the skew of
 core_clk is at most 0.6 ns over all its flip-flops. Clock slew is held to
 0.2 ns at the slow corner, which keeps it under 150 ps at the typical corner.
 
+The SRAM column blocks Metal1 to Metal4, and Metal5 runs east-west over it,
+so a clock wire between two of the column's bands runs round the column's
+west or east edge. The tree builder places its branch points without regard
+to the bands, and moves one that falls on an SRAM to the nearest free site,
+which may be the band on the far side of the SRAM. After the tree is built,
+a buffer of a register tree that lies in one band and drives loads in
+another gets a copy of itself in that band, fed from its own driver, and
+those loads move to the copy, while a buffer whose loads all lie in one
+other band moves there. Then one wire per band goes round the column, and
+the loads' own wires stay in their band. Delay buffers and the tree of the
+clock gates are left as built (record clock2).
+
 A placed trunk down the west side of the logic region, with a branch into
 each pair channel, was tried first (run route1). The tree builder then left
 the gated branches unbalanced, with 2.10 ns of skew, so the trunk is not
