@@ -581,7 +581,10 @@ another gets a copy of itself in that band, fed from its own driver, and
 those loads move to the copy, while a buffer whose loads all lie in one
 other band moves there. Then one wire per band goes round the column, and
 the loads' own wires stay in their band. Delay buffers and the tree of the
-clock gates are left as built (record clock2).
+clock gates are left as built. The builder also hangs a few flip-flops
+straight on inner register tree nets, one buffer stage above the rest; each
+such group gets a leaf buffer of its own, so that every ungated flip-flop
+sits the same number of stages from the root (record clock2).
 
 A placed trunk down the west side of the logic region, with a branch into
 each pair channel, was tried first (run route1). The tree builder then left

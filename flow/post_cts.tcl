@@ -224,7 +224,45 @@ foreach port {core_clk lclk0 lclk1 lclk2 lclk3 reg_clk} {
     }
 }
 puts "Clock: $::settled register tree buffers moved or copied into the bands of their loads"
-if {$::settled} {
+
+# ----------------------------------------------------------------------------
+#  Flip-flops on inner tree nets
+# ----------------------------------------------------------------------------
+
+# The builder hangs a few flip-flops straight on a register tree net that
+# also drives buffers, one buffer stage above the other flip-flops, and
+# they arrive first: in run signoff8, u_reader2.capture_channels[8] and [10]
+# on clknet_5_19_0_core_clk_regs's band copy arrived at 2.052 ns at the slow
+# corner, the next flip-flop at 2.125 ns, and core_clk's skew came to
+# 0.608 ns on the routed database. Such flip-flops get a leaf buffer of
+# their own, of the net's driving cell, at their middle. The band copies'
+# nets count as register tree nets here.
+set leafed 0
+foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK" || ![string match *_regs* [$net getName]]} continue
+    set driver [driver_of $net]
+    if {$driver eq "" || ![is_buffer [$driver getInst]]} continue
+    set flops {}
+    set inner 0
+    foreach iterm [loads_of $net] {
+        set inst [$iterm getInst]
+        if {[clock_buffer_output $inst] ne "NULL"} {
+            set inner 1
+        } elseif {[[$inst getMaster] isSequential] && ![[$inst getMaster] isBlock]} {
+            lappend flops $iterm
+        }
+    }
+    if {!$inner || [llength $flops] == 0} continue
+    lassign [middle $flops] x y
+    set leaf [place_buffer [[$driver getInst] getName]_leaf [[[$driver getInst] getMaster] getName] $x $y $net]
+    foreach iterm $flops {
+        $iterm disconnect
+        $iterm connect $leaf
+    }
+    incr leafed
+    puts "Clock: [llength $flops] flip-flops on [$net getName] behind a leaf buffer"
+}
+if {$::settled || $leafed} {
     detailed_placement
     estimate_parasitics -placement
 }
