@@ -315,7 +315,8 @@ reach their sinks through buffer trees inside the block.
 The layout of release 1.0 has no spare cells. The flow adds 140 clusters
 of spare cells for metal-only changes from commit 1ee3d08 on (Prescott-CSE
 specification, section 4.6), and the first release with them will carry the
-list below; run signoff6 built them but is not a release. Each cluster holds
+list below; runs signoff6, signoff7 and signoff8 built them, and none of
+them is a release. Each cluster holds
 the mix below,
 with every input tied low by a tie cell of the same cluster and no output
 connected. The gates and tie cells are dont_touch; the flip-flop's clock,
@@ -357,7 +358,8 @@ clock and be stitched into the scan chain of that clock, and the scan check
 then counts it as a scan register. The own checks count the spares by type,
 check their ties, supply pins, free outputs and dont_touch, and measure
 the worst distance from a standard cell to a cluster, which is to be about
-100 um (limit 110 um; 105.4 um on the final database of run signoff6).
+100 um (limit 110 um; 105.4 um on the final database of run signoff6 and
+106.1 um on that of run signoff8).
 
 11 Not checked
 ==============

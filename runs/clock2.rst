@@ -119,3 +119,47 @@ the router says give no parasitics (GRT-0008). On the tree of signoff6
 earlier global-route figures are therefore not global-route timing, and
 they are left in their records as what was read. stage_timing.tcl now runs
 the stage again for its global-route figures.
+
+4 In a full run
+===============
+
+Run signoff8 built commit 8c73b61 from a clean checkout. On its final
+database core_clk reads 2.125 to 2.653 ns with 0.528 ns of skew at the slow
+corner (signoff7: 2.015 to 2.742 ns and 0.727 ns), and both of these own
+targets pass. The routed database before the ECO read 2.052 to 2.660 ns and
+0.608 ns: two flip-flops that the builder hung straight on an inner net of
+the register tree came one buffer stage early. Record signoff8 has the
+figures, and three things it found:
+
+- The flip-flops on inner tree nets are one buffer stage short. Trial 3
+  (below) gives each such group a leaf buffer of its own.
+- The ECO's choice of a feed for an SRAM clock buffer is blind to the
+  column in the same way as the tree builder: its moves onto band copies in
+  other bands mispredicted three leads by up to 0.29 ns, and five leads
+  ended outside their window.
+- An SRAM read net, u_ram_time2 B_DOUT[17], reached 71.14 fF against
+  sign-off's 64 fF, because the buffer that the global route stage's
+  repair put on it (wire24489, an sg13g2_buf_8) sits east of the column at
+  339 um of wire, where signoff7's (an sg13g2_buf_4) sat in the band at
+  110 um.
+
+Trial 3 (clock2c) ran the clock tree stage of 8c73b61 with one more step,
+which gives every group of flip-flops hanging on an inner register tree net
+(26 groups on this placement) a leaf buffer of the net's driving cell, and
+then global and detailed routing and the flow's final report, on
+signoff8's placement with 6 threads at nice 10 beside signoff8. Its routed
+database, on the flow's extraction:
+
+=====================  ===============  =======  =================
+Routed database        core_clk (ns)    Skew     Final report
+=====================  ===============  =======  =================
+signoff8 (route9)      2.052 - 2.660    0.608    +0.10 ns
+Trial 3                2.117 - 2.623    0.506    +0.06 ns
+=====================  ===============  =======  =================
+
+So the step takes the skew under 0.6 ns before any ECO, with 94 ps to
+spare. The trial went no further than the routed database; its ECO rounds
+and sign-off were not run. u_ram_time2's B_DOUT[17] net has the same
+repair buffer east of the column as in signoff8 (337.7 um of wire), so that
+capacitance miss does not come from the tree step. Commit 10b4705 makes
+the step part of the clock tree stage; no full run has built it yet.

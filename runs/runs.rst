@@ -53,6 +53,17 @@ eco13      1ee3d08   eco     +0.20      ..        ..         0.00      +0.05    
 signoff6   1ee3d08   full    +0.204     ..        ..         0.00      +0.048    0         0      1,130,591
 eco14      1ee3d08   eco     +0.21      ..        ..         0.00      +0.05     ..        0      ..
 fix6       0803cc6   full    +0.204     ..        ..         0.00      +0.048    0         0      1,130,591
+route8     da62be4   route   -0.15      ..        ..         -0.15     ..        0         0      ..
+eco15      da62be4   eco     +0.20      ..        ..         0.00      ..        ..        ..     ..
+eco16      da62be4   eco     +0.20      ..        ..         0.00      ..        ..        ..     ..
+signoff7   da62be4   full    +0.204     ..        ..         0.00      +0.048    0         0      1,130,590
+clock2a    8c73b61   grt     +0.067     ..        ..         ..        +0.028    ..        ..     ..
+clock2b    8c73b61   grt     +0.046     ..        ..         ..        +0.028    ..        ..     ..
+clock2c    10b4705   route   +0.06      ..        ..         0.00      ..        0         0      ..
+route9     8c73b61   route   +0.10      ..        ..         0.00      ..        0         0      ..
+eco17      8c73b61   eco     +0.23      ..        ..         0.00      ..        ..        ..     ..
+eco18      8c73b61   eco     +0.22      ..        ..         0.00      ..        ..        ..     ..
+signoff8   8c73b61   full    +0.225     ..        ..         0.00      +0.043    0         0      1,130,240
 =========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -143,3 +154,22 @@ Notes on the runs:
 - fix6 ran the full sign-off on signoff6's final database with the spare
   cells' supply pins joined, as a trial (record signoff6): every check but
   record, which compares with release 1.0's figures, passed.
+- signoff7 is one ``make signoff`` from a clean checkout of da62be4, the
+  flow of signoff6 with the spare supply pins joined: route8 is its routed
+  database, eco15 and eco16 its ECO rounds (record signoff7). It ran at nice
+  15 beside signoff8 from 03:12 on.
+- clock2a and clock2b ran the clock tree and global route stages with two
+  versions of the tree step on the placement of signoff7, with 4 threads,
+  and give the slack of the global route stage on its own routes (record
+  clock2); clock2b's step is that of commit 8c73b61. Their commit column
+  names the commit that holds the record; clock2a's step is only in the
+  record. clock2c added a leaf buffer step to clock2b's and ran on through
+  detailed routing with 6 threads on signoff8's placement (record clock2);
+  commit 10b4705 makes that step part of the flow.
+- signoff8 is one ``make signoff`` from a clean checkout of 8c73b61, with
+  the clock tree's band step: route9 is its routed database, eco17 and
+  eco18 its ECO rounds (record signoff8). Its stage figures before routing
+  come from stage_timing.tcl run with 4 threads.
+- From signoff7 on, the hold column of the routed and ECO rows is empty:
+  the flow's final report gives setup only, and sign-off's full run gives
+  hold.
