@@ -36,7 +36,7 @@ place_INPUTS     = flow/config.mk flow/netlist.tcl flow/scan_stitch.tcl flow/sca
 cts_INPUTS       = flow/config.mk flow/netlist.tcl flow/clock_common.tcl flow/clock_trunk.tcl flow/post_cts.tcl $(SDC)
 route_INPUTS     = flow/config.mk flow/global_route.tcl
 finish_INPUTS    = flow/config.mk flow/final_timing.tcl
-eco_INPUTS       = flow/config.mk flow/eco.tcl flow/final_timing.tcl
+eco_INPUTS       = flow/config.mk flow/netlist.tcl flow/clock_common.tcl flow/eco.tcl flow/final_timing.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)

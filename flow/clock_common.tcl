@@ -134,3 +134,56 @@ proc report_clock_tree {} {
         }
     }
 }
+
+# ----------------------------------------------------------------------------
+#  The SRAM column
+# ----------------------------------------------------------------------------
+
+# The SRAMs block Metal1 to Metal4, and Metal5, the one routing layer left
+# over them, runs east-west, so a wire between two bands of the column runs
+# round its west or east edge. The column's edges and the SRAMs' spans,
+# bottom up, are read once.
+proc column_geometry {} {
+    if {[info exists ::column_srams]} return
+    set ::column_west 1e12
+    set ::column_east -1e12
+    set spans {}
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} continue
+        set box [$inst getBBox]
+        set ::column_west [expr {min($::column_west, [$box xMin])}]
+        set ::column_east [expr {max($::column_east, [$box xMax])}]
+        lappend spans [list [$box yMin] [$box yMax]]
+    }
+    set ::column_srams [lsort -integer -index 0 $spans]
+}
+
+# The band of the column that a point lies in (0 below the lowest SRAM), or
+# "outside"
+proc column_band {point} {
+    column_geometry
+    lassign $point x y
+    if {$x <= $::column_west || $x >= $::column_east} { return outside }
+    set band 0
+    foreach sram $::column_srams {
+        if {$y < [lindex $sram 0]} { return $band }
+        incr band
+    }
+    return $band
+}
+
+# Wire length in um between two cells, round the nearer edge of the column
+# when they lie in two of its bands
+proc column_path_um {inst other} {
+    lassign [centre $inst] x y
+    lassign [centre $other] other_x other_y
+    set length [expr {abs($x - $other_x) + abs($y - $other_y)}]
+    set band [column_band [list $x $y]]
+    set other_band [column_band [list $other_x $other_y]]
+    if {$band ne "outside" && $other_band ne "outside" && $band != $other_band} {
+        set west [expr {$x + $other_x - 2 * $::column_west}]
+        set east [expr {2 * $::column_east - $x - $other_x}]
+        set length [expr {abs($y - $other_y) + min($west, $east)}]
+    }
+    return [expr {double($length) / [[ord::get_db_block] getDbUnitsPerMicron]}]
+}

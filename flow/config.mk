@@ -73,10 +73,15 @@ export PLACE_DENSITY        = 0.55
 export PRESCOTT_CAP_SCALE    = slow 1.12 fast 0.88
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/layer_rc.tcl
 
-# Repairs keep a tenth below the slew and capacitance limits, since routed
-# wires come out longer than the placement estimate.
+# Repairs keep a tenth below the slew limits, since routed wires come out
+# longer than the placement estimate. The capacitance margin is a quarter:
+# in run signoff8 an SRAM read pin (limit 64 fF) drove 71.14 fF at sign-off's
+# slow extraction, on a net that the global route stage's repair had left
+# inside a margin of a tenth (57.6 fF), so its estimate read that net at
+# least 19% short. The SRAM read pins, with the smallest limits of the
+# block, are the nets this margin binds on.
 export SLEW_MARGIN          = 10
-export CAP_MARGIN           = 10
+export CAP_MARGIN           = 25
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export HOLD_SLACK_MARGIN    = 0.05
 export SETUP_SLACK_MARGIN   = 0.0

@@ -69,12 +69,6 @@ proc rewire {iterm net} {
     $iterm connect $net
 }
 
-proc distance_um {inst other} {
-    lassign [centre $inst] x y
-    lassign [centre $other] other_x other_y
-    return [expr {double(abs($x - $other_x) + abs($y - $other_y)) / [[ord::get_db_block] getDbUnitsPerMicron]}]
-}
-
 # Nets behind a clock port through buffers only, leaving out the nets that
 # an SRAM clock pin's own buffer drives. The tree builder's dummy loads
 # drive nothing.
@@ -134,7 +128,7 @@ foreach port [expr {$eco_round == 1 ? {core_clk lclk0 lclk1 lclk2 lclk3 reg_clk}
         set best ""
         dict for {net count} $leaves {
             if {$net eq [$iterm getNet] || $count >= 8} continue
-            set length [distance_um [[driver_of $net] getInst] $inst]
+            set length [column_path_um [[driver_of $net] getInst] $inst]
             if {$best eq "" || $length < [lindex $best 1]} { set best [list $net $length] }
         }
         if {$best eq ""} {
@@ -163,7 +157,10 @@ puts "ECO: $clock_moves register clock pins moved"
 # the window is kept. For a pin that no cell brings inside, every tree net of
 # its clock with a free load whose driver lies within lead_reach um is tried
 # as well; the reach keeps the clock slew of the longer wire to the buffer
-# inside its limit. The wire from such a net to the buffer is not in the parasitics:
+# inside its limit. The length of that wire counts its way round the SRAM
+# column (clock_common.tcl): in run signoff8 the first round moved three
+# buffers onto a tree net in another band, taking the straight distance,
+# and their leads came out up to 0.29 ns short of the prediction. The wire from such a net to the buffer is not in the parasitics:
 # connected again to its own net, u_ram_channels3's B_CLK buffer lost 18 ps
 # at the slow corner and 12 ps at the fast one over 357 um, so a new feed's
 # leads are cut by lead_wire ns per um at each corner, and it must gain
@@ -213,7 +210,7 @@ foreach inst [$block getInsts] {
         set trials [expr {$kept < 0 && $eco_round == 1 ? [buffer_tree $port] : {}}]
         foreach net $trials {
             if {$net eq $feed || [llength [loads_of $net]] >= 8} continue
-            set length [distance_um [[driver_of $net] getInst] $hang]
+            set length [column_path_um [[driver_of $net] getInst] $hang]
             if {$length > $lead_reach} continue
             $input disconnect
             $input connect $net

@@ -107,9 +107,8 @@ if {$split} { estimate_parasitics -placement }
 #  Tree buffers and the SRAM column
 # ----------------------------------------------------------------------------
 
-# The SRAMs block Metal1 to Metal4, and Metal5, the one routing layer left
-# over them, runs east-west, so a net between two bands of the column runs
-# round its west or east edge. The tree builder moves a branch point that
+# A net between two bands of the SRAM column runs round its west or east
+# edge (clock_common.tcl). The tree builder moves a branch point that
 # falls on an SRAM to the nearest free site, which can lie in the band on the
 # far side of the SRAM from the branch's sinks. Then the branch's wires to
 # those sinks go round the column and back: in run signoff6,
@@ -128,31 +127,6 @@ if {$split} { estimate_parasitics -placement }
 # driver has fewer than 8 loads. Buffers are taken from the
 # leaves up, so that their loads have settled first. Delay buffers keep
 # their places, since the builder put them there to lengthen their path.
-set ::column_west 1e12
-set ::column_east -1e12
-set ::column_srams {}
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::sram_master} continue
-    set box [$inst getBBox]
-    set ::column_west [expr {min($::column_west, [$box xMin])}]
-    set ::column_east [expr {max($::column_east, [$box xMax])}]
-    lappend ::column_srams [list [$box yMin] [$box yMax]]
-}
-set ::column_srams [lsort -integer -index 0 $::column_srams]
-
-# The band of the column that a point lies in (0 below the lowest SRAM), or
-# "outside"
-proc column_band {point} {
-    lassign $point x y
-    if {$x <= $::column_west || $x >= $::column_east} { return outside }
-    set band 0
-    foreach sram $::column_srams {
-        if {$y < [lindex $sram 0]} { return $band }
-        incr band
-    }
-    return $band
-}
-
 proc clock_buffer_output {inst} {
     if {![is_buffer $inst]} { return NULL }
     set net [[$inst findITerm X] getNet]
