@@ -15,8 +15,8 @@ flat IHP SG13G2 block named ``prescott`` with eight SRAM macros inside. Its
 ports and registers are specified in the interface specification, and its
 floorplan, clocks and budgets in the Prescott-CSE specification.
 
-These notes go with release 1.0 of the block, whose layout is that of run
-signoff5 (record signoff5). The figures below are from that run unless
+These notes go with release 1.1 of the block, whose layout is that of run
+signoff9 (record signoff9). The figures below are from that run unless
 another run is named.
 
 1 Views
@@ -25,7 +25,7 @@ another run is named.
 The views are built from the final routed database with ``make views`` and
 are written to build/orfs/views, or to the folder named by VIEWS. They are
 handed over and not committed. Up to four sessions of one thread run side by
-side, and a build took 5 minutes in run signoff5. The files are listed
+side, and a build took a few minutes in run signoff9. The files are listed
 below.
 
 ==========================  ===================================================
@@ -155,25 +155,29 @@ In the shift mode the tester drives all six clock pins at 25 MHz. The block
 contains its own clock trees, and their insertion delays are part of its
 Liberty models. The table below gives the insertion delay of each clock from
 its pin to the flip-flops, late latency at the slow and fast corners on the
-flow's extraction of the release layout (run signoff5), so that the chip's
-tree can balance to it.
+flow's extraction of the release layout (run signoff9), so that the chip's
+tree can balance to it. That extraction is nominal: on sign-off's slow
+extraction core_clk reads 2.115 to 2.732 ns (record signoff9, section 4),
+and a chip tree balanced at the slow corner should allow for the later
+figure.
 
 =========  ====================  ====================
 Clock      Slow corner (ns)      Fast corner (ns)
 =========  ====================  ====================
-core_clk   2.053 to 2.601        0.934 to 1.272
-lclk0      1.085 to 1.186        0.476 to 0.526
-lclk1      1.149 to 1.273        0.505 to 0.572
-lclk2      1.150 to 1.204        0.505 to 0.538
-lclk3      1.168 to 1.228        0.511 to 0.540
-reg_clk    1.127 to 1.218        0.489 to 0.549
+core_clk   2.059 to 2.638        0.970 to 1.279
+lclk0      1.120 to 1.213        0.495 to 0.538
+lclk1      1.116 to 1.239        0.494 to 0.542
+lclk2      1.183 to 1.254        0.520 to 0.572
+lclk3      1.116 to 1.208        0.502 to 0.526
+reg_clk    1.101 to 1.160        0.482 to 0.520
 =========  ====================  ====================
 
 Each SRAM clock pin leads the mean of the flip-flops at its pins by 0.2 to
-0.5 ns, so that the SRAM inputs keep their hold margin. In run signoff5, 15
-of the 16 pins do so at each corner: u_ram_time3's B_CLK leads by 0.529 ns
-at the slow corner and u_ram_channels0's A_CLK by 0.198 ns at the fast one
-(signoff/pending). Sign-off's hold check passes at both pins at every corner.
+0.5 ns, so that the SRAM inputs keep their hold margin. In run signoff9 all
+16 pins do so at each corner on the flow's extraction (0.427 to 0.498 ns
+slow, 0.204 to 0.227 ns fast); on sign-off's slow extraction
+u_ram_channels1's A_CLK leads by 0.507 ns (signoff/pending). Sign-off's
+hold check passes at every SRAM pin at every corner.
 The leads are inside the block and need nothing from the chip.
 
 4 Port timing
@@ -276,9 +280,9 @@ Metal5 only.
 The block's static IR drop is at most 3% per rail, measured from its
 TopMetal1 pins to the cells. This is the block's share of the chip's budget.
 The drop of the chip's grid up to the block's pins adds to it and must fit in
-the rest of the chip's budget. In run signoff5 the block drew 31.71 mW in
-the bench's sustained workload (19.22 mW of it in the clock network, 1.24 mW
-in the SRAMs and 0.02 mW of leakage) and dropped 2.16 mV, 0.18% of the
+the rest of the chip's budget. In run signoff9 the block drew 32.49 mW in
+the bench's sustained workload (19.99 mW of it in the clock network, 1.24 mW
+in the SRAMs and 0.02 mW of leakage) and dropped 1.65 mV, 0.14% of the
 supply, from its pins.
 
 9 Scan access
@@ -287,7 +291,7 @@ supply, from its pins.
 The block has 13 scan chains on scan_in[12:0] and scan_out[12:0], each
 within one clock domain, so no chain needs a lockup latch. The chains are
 listed in the table below, with the lengths that the scan check read from
-the release layout (run signoff5).
+the release layout (run signoff9).
 
 =========  ===========  ================  ==============================
 Chains     Clock        Flip-flops each   Ports
@@ -306,19 +310,15 @@ the func mode. test_mode bypasses the reset synchronizers, so each reset
 acts directly from its pin while test_mode is 1. In operation the chip holds
 scan_en and test_mode at 0, and the scan inputs may be tied. Every scan
 port has a buffer beside its pin, and scan_en (9,388 sinks: 9,170 scan
-flip-flops and 218 clock gates in run signoff5) and test_mode
+flip-flops and 218 clock gates in run signoff5; not read again in signoff9) and test_mode
 reach their sinks through buffer trees inside the block.
 
 10 Spare cells
 ==============
 
-The layout of release 1.0 has no spare cells. The flow adds 140 clusters
-of spare cells for metal-only changes from commit 1ee3d08 on (Prescott-CSE
-specification, section 4.6), and the first release with them will carry the
-list below; runs signoff6, signoff7 and signoff8 built them, and none of
-them is a release. Each cluster holds
-the mix below,
-with every input tied low by a tie cell of the same cluster and no output
+Release 1.1 carries 140 clusters of spare cells for metal-only changes
+(Prescott-CSE specification, section 4.6); release 1.0 had none. Each
+cluster holds the mix below, with every input tied low by a tie cell of the same cluster and no output
 connected. The gates and tie cells are dont_touch; the flip-flop's clock,
 data, scan and reset pins are tied low, so it holds 0, on no clock tree and
 no scan chain.
@@ -358,8 +358,7 @@ clock and be stitched into the scan chain of that clock, and the scan check
 then counts it as a scan register. The own checks count the spares by type,
 check their ties, supply pins, free outputs and dont_touch, and measure
 the worst distance from a standard cell to a cluster, which is to be about
-100 um (limit 110 um; 105.4 um on the final database of run signoff6 and
-106.1 um on that of run signoff8).
+100 um (limit 110 um; 106.0 um on the final database of run signoff9).
 
 11 Not checked
 ==============

@@ -64,6 +64,11 @@ route9     8c73b61   route   +0.10      ..        ..         0.00      ..       
 eco17      8c73b61   eco     +0.23      ..        ..         0.00      ..        ..        ..     ..
 eco18      8c73b61   eco     +0.22      ..        ..         0.00      ..        ..        ..     ..
 signoff8   8c73b61   full    +0.225     ..        ..         0.00      +0.043    0         0      1,130,240
+route10    dde7940   route   +0.08      ..        ..         0.00      ..        0         0      ..
+eco19      dde7940   eco     +0.27      ..        ..         0.00      ..        ..        ..     ..
+eco20      dde7940   eco     +0.27      ..        ..         0.00      ..        ..        ..     ..
+signoff9   dde7940   full    +0.272     ..        ..         0.00      +0.041    0         0      1,131,863
+release9   7e709f5   full    +0.272     ..        ..         0.00      +0.041    0         0      1,131,863
 =========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -170,6 +175,11 @@ Notes on the runs:
   the clock tree's band step: route9 is its routed database, eco17 and
   eco18 its ECO rounds (record signoff8). Its stage figures before routing
   come from stage_timing.tcl run with 4 threads.
+- signoff9 is one ``make signoff`` from a clean checkout of dde7940, the
+  build of release 1.1: route10 is its routed database, eco19 and eco20 its
+  ECO rounds (record signoff9). It ran alone, in 2 h 11 min. release9 is
+  the release run of sign-off on signoff9's database, from commit 7e709f5
+  (record signoff9, section 5).
 - From signoff7 on, the hold column of the routed and ECO rows is empty:
   the flow's final report gives setup only, and sign-off's full run gives
   hold.
