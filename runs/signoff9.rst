@@ -97,8 +97,9 @@ sign-off's parasitics of each corner). At the fast corner it passes. At
 the slow corner it misses three targets: core_clk reads 2.115 to 2.732 ns
 (target 2.7 ns at most) with 0.617 ns of skew (target 0.6 ns), and
 u_ram_channels1 A_CLK leads by 0.507 ns, as the second ECO round predicted.
-The flow's extraction does not carry sign-off's slow-corner capacitance
-factor of 1.12, so the report reads the slow tree about 0.09 ns early. The
+The likely cause, not checked against the SPEF files, is that the flow's
+extraction lacks sign-off's slow-corner capacitance factor of 1.12, so
+that the report reads the slow tree about 0.09 ns early. The
 own targets are therefore met on the flow's extraction and missed on
 sign-off's; the difference stands open in signoff/pending. Sign-off's own
 clock checks (clocks, 40 of 40) pass.
