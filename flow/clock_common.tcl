@@ -35,6 +35,28 @@ proc clock_sinks_of {net} {
     return $sinks
 }
 
+# Nets behind a clock port through buffers only, so that nothing behind a
+# clock gate counts. Nets that an SRAM clock pin's own buffer drives are left
+# out, and so are the tree builder's dummy loads, which drive nothing.
+proc buffer_tree {port} {
+    set found {}
+    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
+    while {[llength $nets] > 0} {
+        set nets [lassign $nets net]
+        if {$net eq "NULL"} continue
+        set driver [driver_of $net]
+        if {$driver ne "" && ![string match *_hang [[$driver getInst] getName]]} {
+            lappend found $net
+        }
+        foreach iterm [loads_of $net] {
+            if {[is_buffer [$iterm getInst]]} {
+                lappend nets [[[$iterm getInst] findITerm X] getNet]
+            }
+        }
+    }
+    return $found
+}
+
 # Clock pins of the flip-flops that launch into or capture from a macro's
 # pins, through buffers
 proc register_clocks {inst patterns} {

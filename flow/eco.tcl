@@ -69,28 +69,6 @@ proc rewire {iterm net} {
     $iterm connect $net
 }
 
-# Nets behind a clock port through buffers only, leaving out the nets that
-# an SRAM clock pin's own buffer drives. The tree builder's dummy loads
-# drive nothing.
-proc buffer_tree {port} {
-    set found {}
-    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
-        if {$net eq "NULL"} continue
-        set driver [driver_of $net]
-        if {$driver ne "" && ![string match *_hang [[$driver getInst] getName]]} {
-            lappend found $net
-        }
-        foreach iterm [loads_of $net] {
-            if {[is_buffer [$iterm getInst]]} {
-                lappend nets [[[$iterm getInst] findITerm X] getNet]
-            }
-        }
-    }
-    return $found
-}
-
 # ----------------------------------------------------------------------------
 #  Register clock pins far from their tree net
 # ----------------------------------------------------------------------------

@@ -13,32 +13,6 @@ set distance_cost 0.5
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# ----------------------------------------------------------------------------
-#  Tree nets
-# ----------------------------------------------------------------------------
-
-# Nets behind a clock port through buffers only, so that nothing hangs
-# behind a clock gate. Nets that already feed a hung pin are left out, and
-# so are the tree builder's dummy loads, which drive nothing.
-proc tree_nets {port} {
-    set found {}
-    set nets [list [[[ord::get_db_block] findBTerm $port] getNet]]
-    while {[llength $nets] > 0} {
-        set nets [lassign $nets net]
-        if {$net eq "NULL"} continue
-        set driver [driver_of $net]
-        if {$driver ne "" && ![string match *_hang [[$driver getInst] getName]]} {
-            lappend found $net
-        }
-        foreach iterm [loads_of $net] {
-            if {[is_buffer [$iterm getInst]]} {
-                lappend nets [[[$iterm getInst] findITerm X] getNet]
-            }
-        }
-    }
-    return $found
-}
-
 proc distance {inst x y} {
     lassign [centre $inst] inst_x inst_y
     set dbu [[ord::get_db_block] getDbUnitsPerMicron]
@@ -48,7 +22,7 @@ proc distance {inst x y} {
 # Tree nets with a free load, each with its driver's late and early arrival
 proc clock_offers {port} {
     set offers {}
-    foreach tree_net [tree_nets $port] {
+    foreach tree_net [buffer_tree $port] {
         set free [expr {8 - [llength [loads_of $tree_net]]}]
         if {$free <= 0} continue
         set driver [driver_of $tree_net]
