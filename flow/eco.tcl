@@ -124,6 +124,138 @@ foreach port [expr {$eco_round == 1 ? {core_clk lclk0 lclk1 lclk2 lclk3 reg_clk}
 puts "ECO: $clock_moves register clock pins moved"
 
 # ----------------------------------------------------------------------------
+#  Latest core_clk flip-flops
+# ----------------------------------------------------------------------------
+
+# The own clock report holds core_clk's insertion to 2.7 ns and its skew to
+# 0.6 ns at the slow corner, on sign-off's extraction. On the routed
+# database of run signoff10 (the same as signoff9's) the core_clk
+# flip-flops read 2.116 to 2.734 ns there, and every buffer of the tree is
+# already an sg13g2_buf_16. The tree builder pads its branches with 85
+# delay buffers (delaybuf_*, about 0.1 ns each), and the latest flip-flops
+# sit behind clock gates that such buffers hold back: the gate of
+# g_term[6].u_term.g_word[8], whose 32 flip-flops spread over 1,450 um of
+# the logic region, has three on its path (0.37 ns). While the
+# latest core_clk flip-flop arrives after tail_bound ns, each delay buffer
+# on its path is tried bypassed, its loads moved to its driver's net, and
+# the bypass that brings the latest arrival down the most without widening
+# the spread to the earliest flip-flop is kept, and the buffer removed. The
+# arrivals are watched over the flip-flops within tail_watch ns of the
+# latest and of the earliest. The bound leaves room for the wires that the
+# routing adds. The first round alone does this; the second round moves no
+# pin.
+set tail_bound 2.62
+set tail_watch 0.2
+set tail_steps 20
+
+proc clock_latency {iterm} {
+    return [expr {[arrival $iterm] - $::clock_origin}]
+}
+
+# Delay buffers between a register's clock pin and the port, through
+# buffers and gates
+proc path_delay_buffers {iterm} {
+    set buffers {}
+    while 1 {
+        set driver [driver_of [$iterm getNet]]
+        if {$driver eq ""} break
+        set inst [$driver getInst]
+        if {[is_buffer $inst]} {
+            if {[string match delaybuf_* [$inst getName]]} { lappend buffers $inst }
+            set iterm [$inst findITerm A]
+        } elseif {[is_gate $inst]} {
+            set iterm [$inst findITerm CLK]
+        } else {
+            break
+        }
+    }
+    return $buffers
+}
+
+# Latest and earliest arrival over two lists of clock pins
+proc arrival_span {late early} {
+    set latest [tcl::mathfunc::max {*}[lmap iterm $late { clock_latency $iterm }]]
+    set earliest [tcl::mathfunc::min {*}[lmap iterm $early { clock_latency $iterm }]]
+    return [list $latest $earliest]
+}
+
+# A buffer's loads move to its input net, and the buffer leaves that net;
+# returns what restore_buffer needs
+proc bypass_buffer {buffer} {
+    set input [$buffer findITerm A]
+    set in_net [$input getNet]
+    set out_net [[$buffer findITerm X] getNet]
+    set loads [loads_of $out_net]
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $in_net
+    }
+    $input disconnect
+    return [list $in_net $out_net $loads]
+}
+
+proc restore_buffer {buffer state} {
+    lassign $state in_net out_net loads
+    [$buffer findITerm A] connect $in_net
+    foreach iterm $loads {
+        $iterm disconnect
+        $iterm connect $out_net
+    }
+}
+
+if {$eco_round == 1} {
+    set ::clock_origin [get_property [sta::get_port_pin [get_ports core_clk]] arrival_max_rise]
+    set flops {}
+    foreach iterm [clock_sinks core_clk] {
+        if {[[[$iterm getInst] getMaster] isBlock]} continue
+        lappend flops [list [clock_latency $iterm] $iterm]
+    }
+    set flops [lsort -real -index 0 $flops]
+    set earliest [lindex $flops 0 0]
+    set latest [lindex $flops end 0]
+    set late_watch [lmap flop $flops { expr {[lindex $flop 0] >= $latest - $tail_watch ? [lindex $flop 1] : [continue]} }]
+    set early_watch [lmap flop $flops { expr {[lindex $flop 0] <= $earliest + $tail_watch ? [lindex $flop 1] : [continue]} }]
+    puts [format "ECO: core_clk flip-flops %.3f to %.3f ns at the slow corner, %d and %d within %.2f ns of either end" \
+        $earliest $latest [llength $early_watch] [llength $late_watch] $tail_watch]
+    set bypassed 0
+    while {$latest > $tail_bound && $bypassed < $tail_steps} {
+        set last ""
+        foreach iterm $late_watch {
+            if {$last eq "" || [clock_latency $iterm] > [clock_latency $last]} { set last $iterm }
+        }
+        set best ""
+        foreach buffer [path_delay_buffers $last] {
+            set in_net [[$buffer findITerm A] getNet]
+            set out_net [[$buffer findITerm X] getNet]
+            if {[llength [loads_of $in_net]] - 1 + [llength [loads_of $out_net]] > 8} continue
+            set state [bypass_buffer $buffer]
+            lassign [arrival_span $late_watch $early_watch] trial_latest trial_earliest
+            restore_buffer $buffer $state
+            if {$trial_latest - $trial_earliest > $latest - $earliest + 0.001} continue
+            if {$best eq "" || $trial_latest < [lindex $best 0]} {
+                set best [list $trial_latest $trial_earliest $buffer]
+            }
+        }
+        if {$best eq "" || [lindex $best 0] >= $latest - 0.001} {
+            puts [format "ECO: no delay buffer bypass brings %s earlier than %.3f ns" [[$last getInst] getName] $latest]
+            break
+        }
+        lassign $best latest earliest buffer
+        lassign [bypass_buffer $buffer] in_net out_net loads
+        puts [format "ECO: %s bypassed, %d loads on %s, core_clk flip-flops %.3f to %.3f ns" [$buffer getName] \
+            [llength $loads] [$in_net getName] $earliest $latest]
+        dict set ::rewired [$in_net getName] $in_net
+        dict unset ::rewired [$out_net getName]
+        odb::dbInst_destroy $buffer
+        odb::dbNet_destroy $out_net
+        incr bypassed
+    }
+    set flops [lsort -real [lmap flop $flops { clock_latency [lindex $flop 1] }]]
+    puts [format "ECO: %d delay buffers bypassed, core_clk flip-flops %.3f to %.3f ns, skew %.3f ns" \
+        $bypassed [lindex $flops 0] [lindex $flops end] [expr {[lindex $flops end] - [lindex $flops 0]}]]
+}
+
+# ----------------------------------------------------------------------------
 #  SRAM clock leads
 # ----------------------------------------------------------------------------
 
@@ -169,49 +301,80 @@ proc best_cell {hang iterm registers cells {cut {0 0}}} {
     return $best
 }
 
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] getName] ne $::sram_master} continue
-    regexp {([0-9])\.u_sram$} [$inst getName] -> link
-    foreach {pin port patterns} [list \
-        A_CLK lclk$link {A_ADDR* A_DIN* A_MEN A_WEN} \
-        B_CLK core_clk  {B_ADDR* B_MEN B_REN B_DOUT*}] {
-        set iterm [$inst findITerm $pin]
-        set hang [[driver_of [$iterm getNet]] getInst]
-        set original [[$hang getMaster] getName]
-        if {[lsearch -exact $lead_cells $original] < 0} continue
-        set registers [register_clocks $inst $patterns]
-        set input [$hang findITerm A]
-        set feed [$input getNet]
+# A pin's lead also moves when another pin's buffer leaves or joins its
+# feed net: in run signoff10 the first round moved u_ram_time1's A_CLK
+# buffer off delaynet_3_lclk1 after it had chosen u_ram_channels1's A_CLK
+# cell on that net, which then came out 6 ps faster, and that lead ended
+# 0.007 ns outside the window, where the second round could not move it.
+# The first round therefore makes its choice over all pins again until a
+# pass moves no feed, in at most lead_passes passes, and its last pass
+# moves none. The cut of a moved feed stays with its pin in later passes.
+# The second round makes one pass and moves no feed.
+set lead_passes 3
+set ::lead_cuts {}
 
-        set best [linsert [best_cell $hang $iterm $registers $lead_cells] 0 $feed]
-        set kept [lindex $best 2]
-        set trials [expr {$kept < 0 && $eco_round == 1 ? [buffer_tree $port] : {}}]
-        foreach net $trials {
-            if {$net eq $feed || [llength [loads_of $net]] >= 8} continue
-            set length [column_path_um [[driver_of $net] getInst] $hang]
-            if {$length > $lead_reach} continue
-            $input disconnect
-            $input connect $net
-            set cut [lmap per_um $lead_wire { expr {$per_um * $length} }]
-            set trial [best_cell $hang $iterm $registers $lead_cells $cut]
-            if {[lindex $trial 1] > [lindex $best 2] && [lindex $trial 1] > $kept + $lead_gain} {
-                set best [linsert $trial 0 $net]
+# One pass over the SRAM clock pins; returns the number of feeds moved
+proc lead_pass {moves} {
+    global lead_cells lead_reach lead_wire lead_gain
+    set moved 0
+    foreach inst [[ord::get_db_block] getInsts] {
+        if {[[$inst getMaster] getName] ne $::sram_master} continue
+        regexp {([0-9])\.u_sram$} [$inst getName] -> link
+        foreach {pin port patterns} [list \
+            A_CLK lclk$link {A_ADDR* A_DIN* A_MEN A_WEN} \
+            B_CLK core_clk  {B_ADDR* B_MEN B_REN B_DOUT*}] {
+            set iterm [$inst findITerm $pin]
+            set hang [[driver_of [$iterm getNet]] getInst]
+            set original [[$hang getMaster] getName]
+            if {[lsearch -exact $lead_cells $original] < 0} continue
+            set registers [register_clocks $inst $patterns]
+            set input [$hang findITerm A]
+            set feed [$input getNet]
+            set kept_cut [expr {[dict exists $::lead_cuts [$hang getName]] ? [dict get $::lead_cuts [$hang getName]] : {0 0}}]
+
+            set best [concat $feed [best_cell $hang $iterm $registers $lead_cells $kept_cut] [list $kept_cut]]
+            set kept [lindex $best 2]
+            set trials [expr {$kept < 0 && $moves ? [buffer_tree $port] : {}}]
+            foreach net $trials {
+                if {$net eq $feed || [llength [loads_of $net]] >= 8} continue
+                set length [column_path_um [[driver_of $net] getInst] $hang]
+                if {$length > $lead_reach} continue
+                $input disconnect
+                $input connect $net
+                set cut [lmap per_um $lead_wire { expr {$per_um * $length} }]
+                set trial [best_cell $hang $iterm $registers $lead_cells $cut]
+                if {[lindex $trial 1] > [lindex $best 2] && [lindex $trial 1] > $kept + $lead_gain} {
+                    set best [concat $net $trial [list $cut]]
+                }
+            }
+            lassign $best net cell margin late early cut
+            if {[llength $trials] > 0} {
+                $input disconnect
+                $input connect $feed
+            }
+            if {$net ne $feed} {
+                rewire $input $net
+                dict set ::lead_cuts [$hang getName] $cut
+                incr moved
+            }
+            $hang swapMaster [[ord::get_db] findMaster $cell]
+            puts [format "ECO: %s/%s leads by %.3f and %.3f ns with %s on %s, was %s on %s" [$inst getName] $pin \
+                $late $early $cell [$net getName] $original [$feed getName]]
+            if {$margin < 0} {
+                puts [format "ECO: %s/%s stays %.3f ns outside the window%s" [$inst getName] $pin [expr {-$margin}] \
+                    [expr {$moves ? "" : " on its feed, which this pass does not move"}]]
             }
         }
-        lassign $best net cell margin late early
-        if {[llength $trials] > 0} {
-            $input disconnect
-            $input connect $feed
-        }
-        if {$net ne $feed} { rewire $input $net }
-        $hang swapMaster [[ord::get_db] findMaster $cell]
-        puts [format "ECO: %s/%s leads by %.3f and %.3f ns with %s on %s, was %s on %s" [$inst getName] $pin \
-            $late $early $cell [$net getName] $original [$feed getName]]
-        if {$margin < 0} {
-            puts [format "ECO: %s/%s stays %.3f ns outside the window%s" [$inst getName] $pin [expr {-$margin}] \
-                [expr {$eco_round == 2 ? " on its feed, which round 2 does not move" : ""}]]
-        }
     }
+    return $moved
+}
+
+set passes [expr {$eco_round == 1 ? $lead_passes : 1}]
+for {set pass 1} {$pass <= $passes} {incr pass} {
+    puts "ECO: SRAM clock leads, pass $pass of at most $passes"
+    set moved [lead_pass [expr {$pass < $passes}]]
+    puts "ECO: pass $pass moved $moved feeds"
+    if {$moved == 0} break
 }
 
 # ----------------------------------------------------------------------------

@@ -65,7 +65,20 @@ set_case_analysis 0 [get_ports scan_en]
 set_case_analysis 0 [get_ports test_mode]
 puts "$check: constraints from $sdc, scan_en and test_mode at 0"
 
-if {$spef eq "" && [file exists [file rootname $odb].spef]} { set spef [file rootname $odb].spef }
+# Sign-off times each corner with the extracted capacitance scaled by the
+# corner's factor, and the flow's final report writes a copy of its
+# extraction at that factor for each corner (final_timing.tcl). The checks
+# read that copy: on the nominal extraction the slow tree of run signoff9
+# read 0.094 ns early, and the report passed targets that sign-off's
+# extraction missed (record signoff9, section 4).
+if {$spef eq ""} {
+    set copy [file rootname $odb]_$corner.spef
+    if {[file exists $copy]} {
+        set spef $copy
+    } elseif {[file exists [file rootname $odb].spef]} {
+        refuse $check "[file rootname $odb].spef has no copy at the $corner corner's capacitance, $copy"
+    }
+}
 if {$spef ne ""} {
     read_spef $spef
     puts "$check: parasitics read from $spef"
