@@ -584,7 +584,13 @@ the loads' own wires stay in their band. Delay buffers and the tree of the
 clock gates are left as built. The builder also hangs a few flip-flops
 straight on inner register tree nets, one buffer stage above the rest; each
 such group gets a leaf buffer of its own, so that every ungated flip-flop
-sits the same number of stages from the root (record clock2).
+sits the same number of stages from the root (record clock2). The tree
+builder also pads its branches with delay buffers, and a clock gate whose
+flip-flops spread far then brings them last. After routing, the first ECO
+round bypasses such delay buffers on the paths of the latest core_clk
+flip-flops, one at a time and only where the spread to the earliest does
+not grow, while the latest arrives after 2.62 ns at the slow corner on
+sign-off's extraction (record signoff10).
 
 A placed trunk down the west side of the logic region, with a branch into
 each pair channel, was tried first (run route1). The tree builder then left
@@ -604,6 +610,11 @@ amount to the read path of section 6.1 and to the hold margin at the SRAM
 inputs, and the input paths start at flip-flops with no logic and have most
 of the period to spare. The same offset applies to A_CLK against the
 write-side flip-flops on lclkN. The offset is reported separately from skew.
+After routing, the first ECO round chooses each pin's buffer cell, and a
+new feed where no cell gives both leads, on sign-off's extraction; it
+repeats the choice over all pins until a pass moves no feed, since a
+buffer that leaves a net speeds up the others on it. The second round,
+on the extraction of the first round's result, chooses cells only.
 
 Each lclkN is a small tree from its west pin. One branch clocks the fenced
 capture group and another reaches A_CLK of both SRAMs and the write-side
@@ -989,7 +1000,9 @@ listed below.
        arrival within 0.4 ns across one link, at both corners.
    * - Insertion delay and skew
      - Insertion at most 2.7 ns on every clock, core_clk skew at most 0.6 ns,
-       SRAM clock offset reported.
+       each SRAM clock pin 0.2 to 0.5 ns ahead, at the slow and the fast
+       corner, on the extraction scaled by sign-off's capacitance factor of
+       the corner.
    * - Utilization
      - 53% at the start of placement.
    * - Floorplan check in CI

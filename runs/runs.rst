@@ -69,6 +69,9 @@ eco19      dde7940   eco     +0.27      ..        ..         0.00      ..       
 eco20      dde7940   eco     +0.27      ..        ..         0.00      ..        ..        ..     ..
 signoff9   dde7940   full    +0.272     ..        ..         0.00      +0.041    0         0      1,131,863
 release9   7e709f5   full    +0.272     ..        ..         0.00      +0.041    0         0      1,131,863
+route11    5871eff   route   +0.08      ..        ..         0.00      ..        0         0      ..
+eco21      f8ddc9e   eco     +0.28      ..        ..         0.00      ..        ..        ..     ..
+eco22      f8ddc9e   eco     +0.28      ..        ..         0.00      +0.041    ..        ..     ..
 =========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -183,3 +186,9 @@ Notes on the runs:
 - From signoff7 on, the hold column of the routed and ECO rows is empty:
   the flow's final report gives setup only, and sign-off's full run gives
   hold.
+- route11 is the routed database of run signoff10, one ``make signoff``
+  of 5871eff (the flow of dde7940) from a clean checkout on a new machine,
+  stopped by hand after its two ECO rounds, which repeated eco19 and eco20
+  (record signoff10). eco21 and eco22 are the two ECO rounds of f8ddc9e
+  run on route11 as a trial; eco22's hold is sign-off's slack check on its
+  database.
