@@ -16,7 +16,7 @@ ports and registers are specified in the interface specification, and its
 floorplan, clocks and budgets in the Prescott-CSE specification.
 
 These notes go with release 1.1 of the block, whose layout is that of run
-signoff9 (record signoff9). The figures below are from that run unless
+signoff11 (record signoff11). The figures below are from that run unless
 another run is named.
 
 1 Views
@@ -25,7 +25,7 @@ another run is named.
 The views are built from the final routed database with ``make views`` and
 are written to build/orfs/views, or to the folder named by VIEWS. They are
 handed over and not committed. Up to four sessions of one thread run side by
-side, and a build took a few minutes in run signoff9. The files are listed
+side, and a build took a few minutes in run signoff11. The files are listed
 below.
 
 ==========================  ===================================================
@@ -155,29 +155,25 @@ In the shift mode the tester drives all six clock pins at 25 MHz. The block
 contains its own clock trees, and their insertion delays are part of its
 Liberty models. The table below gives the insertion delay of each clock from
 its pin to the flip-flops, late latency at the slow and fast corners on the
-flow's extraction of the release layout (run signoff9), so that the chip's
-tree can balance to it. That extraction is nominal: on sign-off's slow
-extraction core_clk reads 2.115 to 2.732 ns (record signoff9, section 4),
-and a chip tree balanced at the slow corner should allow for the later
-figure.
+release layout (run signoff11), on the extraction at sign-off's capacitance
+factor of each corner (1.12 times the nominal at the slow corner, 0.88
+times at the fast one), so that the chip's tree can balance to it.
 
 =========  ====================  ====================
 Clock      Slow corner (ns)      Fast corner (ns)
 =========  ====================  ====================
-core_clk   2.059 to 2.638        0.970 to 1.279
-lclk0      1.120 to 1.213        0.495 to 0.538
-lclk1      1.116 to 1.239        0.494 to 0.542
-lclk2      1.183 to 1.254        0.520 to 0.572
-lclk3      1.116 to 1.208        0.502 to 0.526
-reg_clk    1.101 to 1.160        0.482 to 0.520
+core_clk   2.115 to 2.630        0.940 to 1.194
+lclk0      1.144 to 1.236        0.485 to 0.528
+lclk1      1.131 to 1.271        0.485 to 0.532
+lclk2      1.205 to 1.286        0.510 to 0.557
+lclk3      1.139 to 1.234        0.492 to 0.517
+reg_clk    1.133 to 1.196        0.470 to 0.505
 =========  ====================  ====================
 
 Each SRAM clock pin leads the mean of the flip-flops at its pins by 0.2 to
-0.5 ns, so that the SRAM inputs keep their hold margin. In run signoff9 all
-16 pins do so at each corner on the flow's extraction (0.427 to 0.498 ns
-slow, 0.204 to 0.227 ns fast); on sign-off's slow extraction
-u_ram_channels1's A_CLK leads by 0.507 ns (signoff/pending). Sign-off's
-hold check passes at every SRAM pin at every corner.
+0.5 ns, so that the SRAM inputs keep their hold margin. In run signoff11 all
+16 pins do so at each corner (0.438 to 0.499 ns slow, 0.202 to 0.225 ns
+fast). Sign-off's hold check passes at every SRAM pin at every corner.
 The leads are inside the block and need nothing from the chip.
 
 4 Port timing
@@ -280,8 +276,8 @@ Metal5 only.
 The block's static IR drop is at most 3% per rail, measured from its
 TopMetal1 pins to the cells. This is the block's share of the chip's budget.
 The drop of the chip's grid up to the block's pins adds to it and must fit in
-the rest of the chip's budget. In run signoff9 the block drew 32.49 mW in
-the bench's sustained workload (19.99 mW of it in the clock network, 1.24 mW
+the rest of the chip's budget. In run signoff11 the block drew 32.45 mW in
+the bench's sustained workload (19.94 mW of it in the clock network, 1.24 mW
 in the SRAMs and 0.02 mW of leakage) and dropped 1.65 mV, 0.14% of the
 supply, from its pins.
 
@@ -291,7 +287,7 @@ supply, from its pins.
 The block has 13 scan chains on scan_in[12:0] and scan_out[12:0], each
 within one clock domain, so no chain needs a lockup latch. The chains are
 listed in the table below, with the lengths that the scan check read from
-the release layout (run signoff9).
+the release layout (run signoff11).
 
 =========  ===========  ================  ==============================
 Chains     Clock        Flip-flops each   Ports
@@ -310,7 +306,7 @@ the func mode. test_mode bypasses the reset synchronizers, so each reset
 acts directly from its pin while test_mode is 1. In operation the chip holds
 scan_en and test_mode at 0, and the scan inputs may be tied. Every scan
 port has a buffer beside its pin, and scan_en (9,388 sinks: 9,170 scan
-flip-flops and 218 clock gates in run signoff5; not read again in signoff9) and test_mode
+flip-flops and 218 clock gates in run signoff5; not read again since) and test_mode
 reach their sinks through buffer trees inside the block.
 
 10 Spare cells
@@ -358,7 +354,7 @@ clock and be stitched into the scan chain of that clock, and the scan check
 then counts it as a scan register. The own checks count the spares by type,
 check their ties, supply pins, free outputs and dont_touch, and measure
 the worst distance from a standard cell to a cluster, which is to be about
-100 um (limit 110 um; 106.0 um on the final database of run signoff9).
+100 um (limit 110 um; 106.0 um on the final database of run signoff11).
 
 11 Not checked
 ==============

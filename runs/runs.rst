@@ -72,6 +72,11 @@ release9   7e709f5   full    +0.272     ..        ..         0.00      +0.041   
 route11    5871eff   route   +0.08      ..        ..         0.00      ..        0         0      ..
 eco21      f8ddc9e   eco     +0.28      ..        ..         0.00      ..        ..        ..     ..
 eco22      f8ddc9e   eco     +0.28      ..        ..         0.00      +0.041    ..        ..     ..
+route12    f8ddc9e   route   +0.08      ..        ..         0.00      ..        0         0      ..
+eco23      f8ddc9e   eco     +0.28      ..        ..         0.00      ..        ..        ..     ..
+eco24      f8ddc9e   eco     +0.28      ..        ..         0.00      ..        ..        ..     ..
+signoff11  f8ddc9e   full    +0.2805    ..        ..         0.00      +0.041    0         0      1,132,060
+release11  fd289c3   full    +0.2805    ..        ..         0.00      +0.041    0         0      1,132,060
 =========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -192,3 +197,8 @@ Notes on the runs:
   (record signoff10). eco21 and eco22 are the two ECO rounds of f8ddc9e
   run on route11 as a trial; eco22's hold is sign-off's slack check on its
   database.
+- signoff11 is one ``make signoff`` from a clean checkout of f8ddc9e, the
+  build of release 1.1: route12 is its routed database, eco23 and eco24
+  its ECO rounds, which equal eco21 and eco22 (record signoff11). release11
+  is the release run of sign-off on its database, from commit fd289c3
+  (record signoff11, section 4).
