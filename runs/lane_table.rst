@@ -30,8 +30,8 @@ The table below gives the worst slack and the spread of each link.
 ====  ==========  =========  ===========  ==========  =========  ===========  ======
 Link  Setup slow  Hold slow  Spread slow  Setup fast  Hold fast  Spread fast  Result
 ====  ==========  =========  ===========  ==========  =========  ===========  ======
-0     +2.008      +0.869     0.030        +1.708      +1.339     0.010        pass
-1     +1.969      +0.919     0.026        +1.694      +1.356     0.010        pass
+0     +2.008      +0.869     0.030        +1.708      +1.340     0.010        pass
+1     +1.967      +0.922     0.026        +1.693      +1.356     0.010        pass
 2     +2.037      +0.844     0.027        +1.716      +1.331     0.009        pass
 3     +2.040      +0.836     0.030        +1.710      +1.334     0.014        pass
 ====  ==========  =========  ===========  ==========  =========  ===========  ======
@@ -51,33 +51,33 @@ link0_data[3]   +2.039      +0.875     -1.037         +1.717      +1.342     -0.
 link0_data[4]   +2.044      +0.870     -1.043         +1.719      +1.340     -0.447
 link0_data[5]   +2.036      +0.877     -1.036         +1.716      +1.342     -0.445
 link0_data[6]   +2.030      +0.882     -1.031         +1.714      +1.344     -0.443
-link0_data[7]   +2.041      +0.872     -1.041         +1.718      +1.341     -0.447
+link0_data[7]   +2.041      +0.873     -1.040         +1.718      +1.341     -0.446
 link0_data[8]   +2.031      +0.881     -1.028         +1.715      +1.343     -0.443
 link0_data[9]   +2.008      +0.903     -1.014         +1.708      +1.349     -0.438
-link0_data[10]  +2.022      +0.890     -1.023         +1.712      +1.346     -0.441
+link0_data[10]  +2.022      +0.890     -1.024         +1.712      +1.346     -0.441
 link0_data[11]  +2.026      +0.886     -1.026         +1.712      +1.346     -0.441
 link0_data[12]  +2.013      +0.899     -1.015         +1.708      +1.349     -0.438
-link0_data[13]  +2.045      +0.869     -1.043         +1.720      +1.339     -0.448
+link0_data[13]  +2.045      +0.869     -1.043         +1.719      +1.340     -0.447
 link0_data[14]  +2.044      +0.870     -1.042         +1.718      +1.341     -0.446
 link0_data[15]  +2.030      +0.883     -1.030         +1.713      +1.345     -0.442
 link0_frame     +2.037      +0.876     -1.035         +1.717      +1.342     -0.445
-link1_data[0]   +1.988      +0.930     -0.983         +1.701      +1.359     -0.428
-link1_data[1]   +1.996      +0.923     -0.987         +1.702      +1.358     -0.429
-link1_data[2]   +1.991      +0.927     -0.982         +1.702      +1.358     -0.428
-link1_data[3]   +2.000      +0.919     -0.993         +1.705      +1.356     -0.431
-link1_data[4]   +1.986      +0.933     -0.981         +1.699      +1.361     -0.426
-link1_data[5]   +1.970      +0.947     -0.968         +1.694      +1.365     -0.422
-link1_data[6]   +1.989      +0.929     -0.982         +1.701      +1.359     -0.428
-link1_data[7]   +1.993      +0.926     -0.986         +1.702      +1.359     -0.429
-link1_data[8]   +1.992      +0.927     -0.986         +1.702      +1.359     -0.429
-link1_data[9]   +1.969      +0.948     -0.967         +1.694      +1.365     -0.422
-link1_data[10]  +1.999      +0.921     -0.991         +1.704      +1.357     -0.431
-link1_data[11]  +1.989      +0.929     -0.983         +1.701      +1.360     -0.427
-link1_data[12]  +1.996      +0.923     -0.989         +1.703      +1.358     -0.429
-link1_data[13]  +1.993      +0.926     -0.987         +1.702      +1.358     -0.429
-link1_data[14]  +1.996      +0.924     -0.988         +1.703      +1.358     -0.429
-link1_data[15]  +1.993      +0.926     -0.987         +1.702      +1.358     -0.429
-link1_frame     +1.995      +0.924     -0.989         +1.703      +1.358     -0.430
+link1_data[0]   +1.986      +0.933     -0.980         +1.700      +1.360     -0.427
+link1_data[1]   +1.993      +0.926     -0.985         +1.702      +1.359     -0.428
+link1_data[2]   +1.989      +0.929     -0.980         +1.701      +1.359     -0.427
+link1_data[3]   +1.998      +0.922     -0.990         +1.704      +1.356     -0.431
+link1_data[4]   +1.983      +0.935     -0.978         +1.698      +1.362     -0.425
+link1_data[5]   +1.968      +0.949     -0.965         +1.693      +1.366     -0.421
+link1_data[6]   +1.987      +0.931     -0.980         +1.701      +1.359     -0.427
+link1_data[7]   +1.991      +0.929     -0.984         +1.702      +1.359     -0.428
+link1_data[8]   +1.990      +0.929     -0.983         +1.701      +1.359     -0.428
+link1_data[9]   +1.967      +0.950     -0.964         +1.694      +1.365     -0.422
+link1_data[10]  +1.996      +0.923     -0.989         +1.704      +1.357     -0.430
+link1_data[11]  +1.987      +0.932     -0.980         +1.700      +1.361     -0.427
+link1_data[12]  +1.994      +0.926     -0.987         +1.702      +1.359     -0.429
+link1_data[13]  +1.990      +0.929     -0.984         +1.702      +1.359     -0.428
+link1_data[14]  +1.993      +0.926     -0.986         +1.702      +1.359     -0.428
+link1_data[15]  +1.991      +0.928     -0.984         +1.702      +1.359     -0.428
+link1_frame     +1.993      +0.926     -0.987         +1.703      +1.358     -0.429
 link2_data[0]   +2.066      +0.846     -1.065         +1.726      +1.332     -0.455
 link2_data[1]   +2.069      +0.844     -1.067         +1.727      +1.332     -0.455
 link2_data[2]   +2.063      +0.849     -1.062         +1.725      +1.333     -0.454

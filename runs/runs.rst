@@ -76,7 +76,7 @@ route12    f8ddc9e   route   +0.08      ..        ..         0.00      ..       
 eco23      f8ddc9e   eco     +0.28      ..        ..         0.00      ..        ..        ..     ..
 eco24      f8ddc9e   eco     +0.28      ..        ..         0.00      ..        ..        ..     ..
 signoff11  f8ddc9e   full    +0.2805    ..        ..         0.00      +0.041    0         0      1,132,060
-release11  fd289c3   full    +0.2805    ..        ..         0.00      +0.041    0         0      1,132,060
+release11  41e7e53   full    +0.2805    ..        ..         0.00      +0.041    0         0      1,132,060
 =========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -200,5 +200,5 @@ Notes on the runs:
 - signoff11 is one ``make signoff`` from a clean checkout of f8ddc9e, the
   build of release 1.1: route12 is its routed database, eco23 and eco24
   its ECO rounds, which equal eco21 and eco22 (record signoff11). release11
-  is the release run of sign-off on its database, from commit fd289c3
+  is the release run of sign-off on its database, from commit 41e7e53
   (record signoff11, section 4).

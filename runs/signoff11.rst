@@ -109,3 +109,39 @@ core_clk insertion (2.732 ns), skew (0.617 ns) and u_ram_channels1 A_CLK
 (0.507 ns); here core_clk's latest flip-flop is 70 ps inside its target
 and its skew 86 ps inside. The tightest SRAM pin is u_ram_time3 B_CLK at
 0.499 ns slow, whose prediction by the second round was the same 0.499 ns.
+
+4 Release run
+=============
+
+``signoff run signoff/prescott.toml -D work=clean11 --release -j 8 --out
+build/release11`` (run release11) ran from the project checkout at commit
+41e7e53, which adds this run's runs/signoff.csv and records to f8ddc9e, on
+the same build folder (build/clean11 links to the clone's build/orfs).
+It compared the locked limits (lock, 2 of 2), its record check compared
+its figures with runs/signoff.csv (16 of 16), and it took 21 minutes,
+beside CI, and ended::
+
+    SIGNOFF PASS prescott: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+At a release the drc check leaves out the kit's extra rules for a design
+of this size; the sign-off run of make signoff ran them and passed.
+
+5 Views, lane table and SRAM leads
+==================================
+
+In the clone after make signoff: make views wrote the hand-off views;
+make check-views passed (LEF pins against the RTL, 257 pins on their
+sides; each Liberty model within 2% or 10 ps of flat timing, 752 figures
+in func and 756 in shift at each corner); make lane-table passed (68 lanes
+with slack of zero or more, every spread within 0.4 ns, on sign-off's
+extraction) and wrote runs/lane_table.rst; make sram-leads wrote
+runs/sram_leads.rst, whose table was written again from the same logs and
+reports with the run named signoff11 (``scripts/sram_leads.py``, after its
+reading of a round's several passes was mended: it had taken the last
+pass's own feed as the one the round started from, and listed the four
+moved feeds as kept). Round 1 moved four A_CLK feeds, which came out up to
+0.020 ns short of prediction at the slow corner (u_ram_time1, 0.480
+predicted, 0.460 measured); round 2 set their cells again on the
+extraction of round 1 and moved none, and its predictions and the final
+database agree within 0.004 ns at either corner. make picture wrote
+runs/layout.png.

@@ -11,8 +11,10 @@ Usage: sram_leads.py RUN ROUND1_LOG ROUND2_LOG REPORT_DIR
 The ECO log lines read are those that flow/eco.tcl writes for each SRAM
 clock pin: "ECO: <inst>/<pin> leads by <slow> and <fast> ns with <cell> on
 <net>, was <cell> on <net>". REPORT_DIR holds clock_report.tcl's output for
-each round at each corner, as leads_<round>_<corner>.log. A line that is
-missing or does not parse stops the script with an error.
+each round at each corner, as leads_<round>_<corner>.log. Where a round
+makes several passes, its last line for a pin gives the prediction and the
+first the feed that the round started from. A line that is missing or does
+not parse stops the script with an error.
 """
 
 import os
@@ -37,8 +39,12 @@ def eco_predictions(path):
             match = ECO_LINE.match(line.strip())
             if match:
                 inst, pin, slow, fast, cell, net, old_cell, old_net = match.groups()
+                # A round may make several passes over the pins: the last
+                # line gives the prediction, the first the feed it started on.
+                if (inst, pin) in found:
+                    old_cell, old_net = found[(inst, pin)]["old_cell"], found[(inst, pin)]["old_net"]
                 found[(inst, pin)] = dict(slow=float(slow), fast=float(fast), cell=cell,
-                                          moved=net != old_net, old_cell=old_cell)
+                                          moved=net != old_net, old_cell=old_cell, old_net=old_net)
     if len(found) != 16:
         fail("%s gives %d SRAM clock pins, not 16" % (path, len(found)))
     return found
