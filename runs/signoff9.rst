@@ -104,6 +104,10 @@ own targets are therefore met on the flow's extraction and missed on
 sign-off's; the difference stands open in signoff/pending. Sign-off's own
 clock checks (clocks, 40 of 40) pass.
 
+Record signoff10 later confirmed that cause (the two extractions differ only
+by the factor), and run signoff11 meets the three targets on sign-off's
+capacitance (record signoff11).
+
 5 Release run
 =============
 
