@@ -188,7 +188,7 @@ in the RTL. Each was fixed at its cause, and the run that found it now passes.
        after every core reset, so a record whose beat 0 came five edges after
        release was dropped.
      - The retimed link reset leaves a core reset inactive again, and the
-       pause pair of B2 keeps the pause up until the third edge.
+       pause pair of B2 keeps the pause up until the fifth edge.
      - resets
    * - B4
      - After the clock tree the clock gates of the term words missed setup by

@@ -196,8 +196,8 @@ driver and a 20 fF load.
        the block pin. The module's launch, the backplane, the pads and the
        chip's wiring share the other 6.5 ns of the 10 ns period.
    * - linkN_pause
-     - Valid at the block pin 4.2 ns after the rising edge of lclkN at its
-       pin, at the latest.
+     - Valid at the block pin 5.5 ns after the rising edge of lclkN at its
+       pin, at the latest, which leaves 4.2 ns outside the block.
    * - match_data, match_valid, match_ready
      - 3.75 ns outside the block in each direction, against core_clk.
    * - cfg_*
@@ -300,9 +300,10 @@ Chains     Clock        Flip-flops each   Ports
 For shift the tester holds scan_en and test_mode at 1 and clocks all six
 clock pins at 25 MHz, with scan_in driven and scan_out strobed a quarter
 period (10 ns) from the clock edge. A core chain then takes 1,042 cycles,
-41.7 us. Capture uses the same clocks with scan_en at 0. It is not a
-separate timing mode, and at 25 MHz it has more time on every clock than
-the func mode. test_mode bypasses the reset synchronizers, so each reset
+41.7 us. Capture uses the same clocks with scan_en at 0. Capture is timed
+within each domain only, so each capture pulse clocks one domain (or the
+patterns mask captures across domains), and the scan_en tree is not timed.
+test_mode bypasses the reset synchronizers, so each reset
 acts directly from its pin while test_mode is 1. In operation the chip holds
 scan_en and test_mode at 0, and the scan inputs may be tied. Every scan
 port has a buffer beside its pin, and scan_en (9,388 sinks: 9,170 scan

@@ -116,7 +116,8 @@ and sets the module's sticky overflow flag (STATUS.OVERFLOW).
 
 At the block pins every lane and the frame lane are valid from 1.75 ns before
 to 1.75 ns after the rising edge of lclkN. linkN_pause is valid at the pin
-4.2 ns after the rising edge of lclkN at the pin, at the latest.
+5.5 ns after the rising edge of lclkN at the pin, at the latest, which leaves
+4.2 ns outside the block.
 
 3 Match stream
 ==============
@@ -222,7 +223,7 @@ it. For each event, with timestamp t and term hits h:
 
 Events on which the condition does not hold leave the level and count
 unchanged, so occurrences need not be consecutive. WINDOW of level 0 is not
-used.
+used. A current level above LAST_LEVEL acts as the last level.
 
 4.5 Restart
 -----------
@@ -337,9 +338,12 @@ Bits     Field       Meaning
 18:16    LEVEL       Current sequencer level
 =======  ==========  ==============================================================
 
-COMBINE holds SELECT in bits 8:0 (bit i for term i) and ANY in bit 16. WINDOW
-is 32 bits. COUNT holds the count in bits 15:0. ID reads NUM_TERMS in bits
-7:0 and the number of levels (8) in bits 15:8.
+COMBINE holds SELECT in bits 8:0 (bit i for term i) and ANY in bit 16. SELECT
+bits of terms at or above NUM_TERMS are not stored, read as 0 and take no part
+in the condition. WINDOW is 32 bits. COUNT holds the count in bits 15:0. ID
+reads NUM_TERMS in bits 7:0 and the number of levels (8) in bits 15:8. Bits
+outside the listed fields of every register read as 0, and writes to them are
+ignored.
 
 5.3 Accesses that meet other activity
 -------------------------------------
@@ -395,8 +399,10 @@ The following rules give the outcome at the edges of each reset.
   always meets a settled clock. A record whose last beat is sampled two or
   more lclkN edges before linkN_rst_n falls is written to the buffer. A record
   whose last beat is sampled later may be written or dropped, and either
-  outcome is correct. A record is never written with beats from both sides of
-  a reset.
+  outcome is correct. From the second lclkN edge after linkN_rst_n falls no
+  record is written. A record is never written with beats from both sides of
+  a reset. During a link reset linkN_pause rises on the third lclkN edge after
+  linkN_rst_n falls, and it falls on the fifth lclkN edge after release.
 - A link whose lclkN is stopped while linkN_rst_n is asserted resets on the
   first edges when the clock returns, and the partial record that was held
   when the clock stopped is dropped.
@@ -406,7 +412,7 @@ The following rules give the outcome at the edges of each reset.
   the second after release of core_rst_n, so the first record's beat 0 must
   come at least seven beats after release of linkN_rst_n and at least five
   after release of core_rst_n. linkN_pause stays asserted until then, and
-  after a core reset alone it falls on the third lclkN edge after release.
+  after a core reset alone it falls on the fifth lclkN edge after release.
 - An access whose acknowledge the core raised before core_rst_n fell and that
   the port had already seen completes at the port with the read data that the
   core had captured. If the port had not seen the acknowledge, the access is
@@ -414,7 +420,8 @@ The following rules give the outcome at the edges of each reset.
 - A core_rst_n that falls while cfg_ack is 1 can make the core perform the
   same access once more after release, with the same address and data. No
   register has a read side effect and the reset has cleared what the first
-  write did, so the outcome is that of one access after the reset.
+  write did, so a write leaves either its value or the register's reset
+  value.
 - A request raised in the first reg_clk cycle after reg_rst_n is released, or
   in the first core_clk cycle after core_rst_n is released, is performed
   normally.

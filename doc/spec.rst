@@ -207,7 +207,7 @@ four records chosen earlier are in M2, T1, T2 and S1, and a fifth is being
 chosen in M1 in the same cycle. A record completes at most one event and an
 event writes at most one match word, so 4 + 1 = 5 words can still arrive. The
 hold is raised when 5 or fewer entries are free. With match_ready held at 0
-the queue then fills to all 16 entries and no word is lost.
+the queue then fills to at most 16 entries and no word is lost.
 
 2.5 Buffer fill and pause
 -------------------------
