@@ -2,7 +2,7 @@
   "top": "prescott",
   "files": ["rtl/buffer_ram.v", "rtl/buffer_reader.v", "rtl/clock_gate.v", "rtl/gray_decode.v",
             "rtl/link_receiver.v",
-            "rtl/match_fifo.v", "rtl/merge.v", "rtl/pattern_term.v", "rtl/prescott.v",
+            "rtl/match_fifo.v", "rtl/merge.v", "rtl/pattern_term.v", "rtl/prefix_adder.v", "rtl/prescott.v",
             "rtl/register_file.v", "rtl/register_port.v", "rtl/reset_sync.v", "rtl/sequencer.v",
             "rtl/state_vector.v", "rtl/sync_cell.v"],
   "inc": [],

@@ -170,6 +170,11 @@ CONTROL.ENDED_OVERRIDE bit is 1 and it has no record waiting. A disabled
 module is neither waited for nor read: its records stay in its buffer. The
 merge takes one record in every core_clk cycle while these conditions hold.
 
+If a change of ENABLE or OFFSET leaves no enabled head at the time of an event
+that has begun to leave the merge, the event is evaluated without its
+remaining records as soon as the merge could take a record. A record of that
+time merged later forms an event of its own.
+
 4.2 Events and the state vector
 -------------------------------
 
@@ -363,6 +368,10 @@ follows.
 - A write of CONTROL with RESTART = 1 and RUN = 1 restarts first and runs from
   the next cycle.
 - A write of START while RUN is 1 changes T only at the next restart.
+- An OFFSET write, with RUN at 0 or 1, applies to every record that has not
+  left the merge when the write takes effect. After it, and after a write of
+  CONTROL that sets an ENABLE bit, the merge takes no record for up to five
+  core cycles.
 - An access while core_rst_n is asserted waits and is performed after release
   (section 6). An access during reg_rst_n or a link reset is covered in
   section 6 as well.

@@ -59,14 +59,15 @@ counts are first estimates at eight pattern terms.
      - 4
      - core_clk
      - Write pointer synchronizer, read requests with a credit counter, read
-       data capture, timestamp offset, five-entry prefetch queue
+       data capture, five-entry prefetch queue
      - 1,300 each
    * - Merge
      - ``merge``
      - 1
      - core_clk
-     - Four heads, registered order and equality matrix, winner select, head
-       refill, last-of-timestamp tag
+     - Four heads, timestamp offsets, registered order and equality matrix,
+       winner select, head refill, matrix revaluation, last-of-timestamp tag
+       and event end
      - 4,500
    * - State vector
      - ``state_vector``
@@ -106,10 +107,11 @@ counts are first estimates at eight pattern terms.
      - Pin protocol and four-phase request and acknowledge crossing
      - 300
    * - Wrappers
-     - ``sync_cell``, ``reset_sync``, ``clock_gate``
+     - ``sync_cell``, ``reset_sync``, ``clock_gate``, ``prefix_adder``
      - many
      - any
-     - Two-stage synchronizer, reset synchronizer, sg13g2_slgcp_1 clock gate
+     - Two-stage synchronizer, reset synchronizer, sg13g2_slgcp_1 clock gate,
+       32-bit Brent-Kung adder with its levels kept through synthesis
      -
 
 The estimates add up to 4 x 600 + 4 x 1,300 + 4,500 + 700 + 8 x 1,300 +
@@ -150,11 +152,13 @@ Stage  Unit              Work
 R0     buffer_reader     Read address and enable registered into port B
 R1     buffer_reader     Read data captured at the macro pins, in the pair
                          channel
-R2     buffer_reader     Offset added to the timestamp, record written into the
-                         prefetch queue beside the merge
-M1     merge             Winner chosen from the compare matrix, its head
-                         refilled from its queue
-M2     merge             Merged record and its last-of-timestamp tag
+R2     buffer_reader     Record written into the prefetch queue beside the
+                         merge
+M1     merge             Offsets added at the heads and queue outputs, winner
+                         chosen from the compare matrix, its head refilled
+                         from its queue
+M2     merge             Merged record and its last-of-timestamp tag, or the
+                         end of an event
 T1     state_vector      Winner's channels replace its module's slice
 T2     pattern_term      Term hits
 S1     sequencer         Level decision, occurrence count, deadline
@@ -205,7 +209,9 @@ free count during one cycle and loads the hold register at its end, and the
 merge sees the hold from the next cycle on. When the hold register is loaded,
 four records chosen earlier are in M2, T1, T2 and S1, and a fifth is being
 chosen in M1 in the same cycle. A record completes at most one event and an
-event writes at most one match word, so 4 + 1 = 5 words can still arrive. The
+event writes at most one match word, so 4 + 1 = 5 words can still arrive. An
+event end sent without a record (section 3.4) takes a record's place in
+this count. The
 hold is raised when 5 or fewer entries are free. With match_ready held at 0
 the queue then fills to at most 16 entries and no word is lost.
 
@@ -243,6 +249,17 @@ the three other heads, in parallel and from registers, and column k is its
 complement. The winner is a small function of registered bits, so compare and
 refill sustain one record per cycle.
 
+The prefetch queues and the heads hold timestamps as received. The merge adds
+each module's OFFSET at the queue output and at the head, so an OFFSET write
+reaches every record that has not left the merge. Such a write leaves rows
+computed from the old offsets. A module enabled again after T has moved past
+its head leaves its row computed against an older T. In both cases, and when
+the rows give no winner (only records beyond the span limit can cause that),
+the merge revalues the matrix. For one present head a cycle, lowest module
+first, it computes the row again from the head's own timestamp, and it loads
+and emits nothing meanwhile. Revaluation takes at most five cycles, the cycle
+of the write and one for each head.
+
 3.2 Head loading
 ----------------
 
@@ -278,6 +295,15 @@ cannot equal the winner. Every record updates its module's slice of the state
 vector, and only the tagged record makes the terms and the sequencer evaluate.
 No term sees a vector in which only some records of one timestamp have been
 applied.
+
+A change of ENABLE or OFFSET can leave an event open with no enabled head at
+its time. Each head therefore keeps a bit that it holds T's time, taken from
+the equality bits when a record is emitted and from a compare against T when
+the head is loaded or revalued. When the merge could take a record and no
+enabled head has the bit set, it sends an event end through M2 in place of a
+record. The state vector then closes the event and the terms and the
+sequencer evaluate it. A record of that time merged later forms an event of
+its own, as the interface specification, section 4.1, states.
 
 3.5 State vector, terms and sequencer
 -------------------------------------
@@ -390,7 +416,8 @@ Die area (um2)                    3,926,886
 ================================  ==============
 
 The die width is rounded to 2 um, and the core lies 10 um inside the die on
-every side.
+every side. Later RTL changes keep this outline, and the floorplan step
+reports the starting utilization that they give.
 
 One change was made after the freeze. Sign-off of the routed design (run
 signoff2) found the term hits 1.331 ns short of setup, because one set of
@@ -949,7 +976,10 @@ than 40 seconds together.
        existed, a term needing both edges, the first record of each module.
    * - wrap
      - START_TIME, timestamps across the 32-bit wrap, heads spanning more than
-       2^31 ns, ties across modules.
+       2^31 ns, ties across modules. OFFSET written while records wait in the
+       prefetch queues and at the heads, a module disabled with a loaded head
+       while T moves past it, an event left open by a module disabled between
+       its records.
    * - linkreset
      - Link reset in mid-record and in mid-marker, lclkN stopped and restarted
        under reset, the first record after release.

@@ -48,6 +48,7 @@ export PRE_FLOORPLAN_TCL    = $(FLOW_DIR)/outline.tcl
 export CORE_MARGIN          = 10
 export PRESCOTT_UTILIZATION = 0.53
 export PRESCOTT_ASPECT      = 1.5
+export PRESCOTT_DIE_WIDTH   = 1618
 
 export REMOVE_ABC_BUFFERS   = 1
 export POST_FLOORPLAN_TCL   = $(FLOW_DIR)/scan_replace.tcl

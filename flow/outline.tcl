@@ -71,8 +71,13 @@ set core_width  [expr {(-$margin + sqrt($margin * $margin + 4.0 * $aspect * $cor
 
 # Die edges on a 2 um grid, so that the 1.5 ratio stays exact on the
 # manufacturing grid
-set die_width   [expr {2.0 * round(($core_width + 2 * $margin) / 2.0)}]
+set formula_width [expr {2.0 * round(($core_width + 2 * $margin) / 2.0)}]
+
+# The outline stays at the width fixed at RTL freeze, and later RTL changes
+# move the starting utilization instead
+set die_width   $::env(PRESCOTT_DIE_WIDTH)
 set die_height  [expr {$aspect * $die_width}]
+set core_used   [expr {($scan_area + $macro_area) / (($die_width - 2 * $margin) * ($die_height - 2 * $margin))}]
 
 set ::env(DIE_AREA)  [list 0 0 $die_width $die_height]
 set ::env(CORE_AREA) [list $margin $margin [expr {$die_width - $margin}] [expr {$die_height - $margin}]]
@@ -86,11 +91,14 @@ set report {
     "cell area after scan (um2)" %.0f
     "tie cell area added (um2)"  %.0f
     "macro area (um2)"           %.0f
-    "core area (um2)"            %.0f
+    "core area at target (um2)"  %.0f
+    "die width at target (um)"   %.1f
     "die width (um)"             %.1f
     "die height (um)"            %.1f
+    "starting utilization"       %.4f
 }
-set values [list $cells $buffers $flops $ties $cell_area $scan_area $tie_area $macro_area $core_area $die_width $die_height]
+set values [list $cells $buffers $flops $ties $cell_area $scan_area $tie_area $macro_area $core_area \
+                $formula_width $die_width $die_height $core_used]
 foreach {label format} $report value $values {
     puts [format "Outline: %-28s $format" $label $value]
 }

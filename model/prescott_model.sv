@@ -332,20 +332,28 @@ package prescott_model_pkg;
       return queue[module_number].size() == 0 && (ended[module_number] || ended_override[module_number]);
     endfunction
 
+    // An enabled module with no record that has not finished
+    function bit module_waiting();
+      for (int m = 0; m < NUM_MODULES; m++)
+        if (enable[m] && queue[m].size() == 0 && !finished(m))
+          return 1;
+      return 0;
+    endfunction
+
     function bit can_emit();
-      bit any_head;
-      any_head = 0;
-      if (!run || hold)
+      if (!run || hold || module_waiting())
         return 0;
-      for (int m = 0; m < NUM_MODULES; m++) begin
-        if (enable[m]) begin
-          if (queue[m].size() > 0)
-            any_head = 1;
-          else if (!finished(m))
-            return 0;
-        end
-      end
-      return any_head;
+      for (int m = 0; m < NUM_MODULES; m++)
+        if (enable[m] && queue[m].size() > 0)
+          return 1;
+      return 0;
+    endfunction
+
+    function bit event_continues();
+      for (int m = 0; m < NUM_MODULES; m++)
+        if (enable[m] && queue[m].size() > 0 && corrected(m) == last_time)
+          return 1;
+      return 0;
     endfunction
 
     function bit precedes(logic [31:0] a, logic [31:0] b);
@@ -364,10 +372,23 @@ package prescott_model_pkg;
           head_loaded[m] = 1;
     endfunction
 
+    // An event whose remaining records are no longer at an enabled head is
+    // evaluated without them once the merge could take its next record. A
+    // record of its time merged later forms an event of its own.
     function void merge();
       load_heads();
-      while (can_emit())
-        emit();
+      forever begin
+        if (!run || hold || module_waiting())
+          return;
+        if (event_modules != 0 && !event_continues()) begin
+          evaluate(last_time);
+          event_modules = '0;
+        end else if (can_emit()) begin
+          emit();
+        end else begin
+          return;
+        end
+      end
     endfunction
 
     function int next_winner();
@@ -457,7 +478,7 @@ package prescott_model_pkg;
         occurrences++;
         limit = level_count[level] == 0 ? 1 : int'(level_count[level]);
         if (occurrences >= limit) begin
-          if (level == int'(last_level)) begin
+          if (level >= int'(last_level)) begin
             expected.push_back({last_level, hits, event_modules, sequence_number, time_stamp});
             sequence_number++;
             match_count++;

@@ -18,7 +18,6 @@ module buffer_reader (
     output wire [8:0]  read_address,
     input  wire [31:0] read_channels,
     input  wire [31:0] read_time,
-    input  wire [31:0] time_offset,
     output wire        queue_valid,
     output wire [31:0] queue_time,
     output wire [31:0] queue_channels,
@@ -164,8 +163,6 @@ module buffer_reader (
     //  Prefetch queue (R2)
     // ------------------------------------------------------------------------
 
-    wire [31:0] corrected_time = capture_time + time_offset;
-
     reg  [QUEUE_DEPTH-1:0]    entry_valid;
     reg  [32*QUEUE_DEPTH-1:0] entry_time;
     reg  [32*QUEUE_DEPTH-1:0] entry_channels;
@@ -208,13 +205,13 @@ module buffer_reader (
                         entry_time[32*e +: 32]     <= entry_time[32*(e+1) +: 32];
                         entry_channels[32*e +: 32] <= entry_channels[32*(e+1) +: 32];
                     end else begin
-                        entry_time[32*e +: 32]     <= corrected_time;
+                        entry_time[32*e +: 32]     <= capture_time;
                         entry_channels[32*e +: 32] <= capture_channels;
                     end
                 end
             end else begin : g_last
                 always @(posedge entry_clock) begin
-                    entry_time[32*e +: 32]     <= corrected_time;
+                    entry_time[32*e +: 32]     <= capture_time;
                     entry_channels[32*e +: 32] <= capture_channels;
                 end
             end

@@ -81,12 +81,14 @@ module prescott #(
     wire                    restart;
     wire [31:0]             start_time;
     wire [127:0]            time_offsets;
+    wire                    offset_write;
 
     wire                    record_valid;
     wire [1:0]              record_module;
     wire [31:0]             record_time;
     wire [31:0]             record_channels;
     wire                    record_last;
+    wire                    record_close;
     wire                    hold;
 
     wire                    event_valid;
@@ -191,7 +193,6 @@ module prescott #(
         .read_address       (ram_read_address0),
         .read_channels      (read_channels0),
         .read_time          (read_time0),
-        .time_offset        (time_offsets[31:0]),
         .queue_valid        (queue_valid[0]),
         .queue_time         (queue_time[31:0]),
         .queue_channels     (queue_channels[31:0]),
@@ -272,7 +273,6 @@ module prescott #(
         .read_address       (ram_read_address1),
         .read_channels      (read_channels1),
         .read_time          (read_time1),
-        .time_offset        (time_offsets[63:32]),
         .queue_valid        (queue_valid[1]),
         .queue_time         (queue_time[63:32]),
         .queue_channels     (queue_channels[63:32]),
@@ -353,7 +353,6 @@ module prescott #(
         .read_address       (ram_read_address2),
         .read_channels      (read_channels2),
         .read_time          (read_time2),
-        .time_offset        (time_offsets[95:64]),
         .queue_valid        (queue_valid[2]),
         .queue_time         (queue_time[95:64]),
         .queue_channels     (queue_channels[95:64]),
@@ -434,7 +433,6 @@ module prescott #(
         .read_address       (ram_read_address3),
         .read_channels      (read_channels3),
         .read_time          (read_time3),
-        .time_offset        (time_offsets[127:96]),
         .queue_valid        (queue_valid[3]),
         .queue_time         (queue_time[127:96]),
         .queue_channels     (queue_channels[127:96]),
@@ -454,6 +452,8 @@ module prescott #(
         .enable          (enable),
         .ended_override  (ended_override),
         .start_time      (start_time),
+        .time_offsets    (time_offsets),
+        .offset_write    (offset_write),
         .queue_valid     (queue_valid),
         .queue_time      (queue_time),
         .queue_channels  (queue_channels),
@@ -465,6 +465,7 @@ module prescott #(
         .record_time     (record_time),
         .record_channels (record_channels),
         .record_last     (record_last),
+        .record_close    (record_close),
         .last_time       (last_time),
         .head_valid      (head_valid)
     );
@@ -481,6 +482,7 @@ module prescott #(
         .record_time     (record_time),
         .record_channels (record_channels),
         .record_last     (record_last),
+        .record_close    (record_close),
         .event_valid     (event_valid),
         .event_time      (event_time),
         .event_modules   (event_modules),
@@ -574,6 +576,7 @@ module prescott #(
         .restart           (restart),
         .start_time        (start_time),
         .time_offsets      (time_offsets),
+        .offset_write      (offset_write),
         .term_write        (term_write),
         .term_word         (term_word),
         .config_data       (config_data),

@@ -21,6 +21,7 @@ module register_file #(
     output wire                      restart,
     output wire [31:0]               start_time,
     output wire [127:0]              time_offsets,
+    output wire                      offset_write,
     output wire [NUM_TERMS-1:0]      term_write,
     output wire [3:0]                term_word,
     output wire [31:0]               config_data,
@@ -214,6 +215,19 @@ module register_file #(
             assign time_offsets[32*n +: 32] = offset;
         end
     endgenerate
+
+    // Marks the cycle in which new offsets first reach the merge
+    reg offset_strobe;
+
+    always @(posedge clk or negedge rst_n) begin
+        if (!rst_n) begin
+            offset_strobe <= 1'b0;
+        end else begin
+            offset_strobe <= write_strobe & offset_block;
+        end
+    end
+
+    assign offset_write = offset_strobe;
 
     // ------------------------------------------------------------------------
     //  Term and level write strobes (B)

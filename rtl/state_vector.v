@@ -14,6 +14,7 @@ module state_vector #(
     input  wire [31:0]  record_time,
     input  wire [31:0]  record_channels,
     input  wire         record_last,
+    input  wire         record_close,
     output reg          event_valid,
     output reg  [31:0]  event_time,
     output reg  [3:0]   event_modules,
@@ -40,6 +41,7 @@ module state_vector #(
     // ------------------------------------------------------------------------
 
     wire       take        = record_valid & ~restart;
+    wire       close       = record_close & ~restart;
     wire       first       = take & ~event_open;
     wire [3:0] module_bit  = 4'd1 << record_module;
     wire [3:0] slice_write = module_bit & {4{take}};
@@ -127,7 +129,7 @@ module state_vector #(
             event_open <= 1'b0;
         end else begin
             seen       <= seen | slice_write;
-            event_open <= take ? ~record_last : event_open;
+            event_open <= take ? ~record_last : event_open & ~close;
         end
     end
 
@@ -139,7 +141,7 @@ module state_vector #(
         if (!rst_n) begin
             event_valid <= 1'b0;
         end else begin
-            event_valid <= take & record_last;
+            event_valid <= (take & record_last) | close;
         end
     end
 

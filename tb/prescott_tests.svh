@@ -763,6 +763,8 @@
     for (int n = 0; n < 4; n++)
       send_stream(n, 40, 30);
     end_capture("after the span limit");
+
+    test_merge();
   endtask
 
   // ==========================================================================
@@ -1498,6 +1500,241 @@
   endtask
 
   // ==========================================================================
+  //  merge
+  // ==========================================================================
+
+  task write_offsets(logic [31:0] offsets [4]);
+    for (int n = 0; n < 4; n++)
+      reg_write(ADDR_OFFSET + 12'(n), offsets[n]);
+  endtask
+
+  // Offsets from 1 to 20000, different on each module
+  function void new_offsets(output logic [31:0] offsets [4]);
+    for (int n = 0; n < 4; n++)
+      offsets[n] = 32'(5000 * n + random_range(1, 5000));
+  endfunction
+
+  task expect_no_words(string what);
+    #1000;
+    if (capture_words.size() != 0)
+      fail($sformatf("%s: %0d match words, first %s", what, capture_words.size(),
+                     word_text(capture_words[0])));
+  endtask
+
+  // Words of a capture in which every record sent forms or joins the event of
+  // its corrected time, in order of distance from START
+  task expect_merged(logic [31:0] start_time, logic [31:0] offsets [4], string what);
+    logic [33:0] keys [$];
+    logic [31:0] times [$];
+    logic [3:0]  modules [$];
+    logic [31:0] stamp;
+    int last;
+    for (int n = 0; n < 4; n++)
+      foreach (sent[n][i])
+        if (sent[n][i].kind == ITEM_RECORD)
+          keys.push_back({sent[n][i].timestamp + offsets[n] - start_time, 2'(n)});
+    keys.sort();
+    foreach (keys[k]) begin
+      stamp = keys[k][33:2] + start_time;
+      last = times.size() - 1;
+      if (last >= 0 && times[last] == stamp) begin
+        modules[last] |= 4'(1 << keys[k][1:0]);
+      end else begin
+        times.push_back(stamp);
+        modules.push_back(4'(1 << keys[k][1:0]));
+      end
+    end
+    expect_order(times, modules, what);
+  endtask
+
+  // Records wait in the prefetch queues with RUN at 0 while the offsets change
+  task merge_prefetch(bit restart, string what);
+    logic [31:0] start;
+    logic [31:0] offsets [4];
+    start = 32'h0010_0000;
+    write_offsets('{0, 0, 0, 0});
+    begin_capture(start, 4'hF, 0, 0);
+    start_streams(start);
+    for (int n = 0; n < 4; n++)
+      send_stream(n, random_range(50, 250), 6);
+    wait_links_idle();
+    expect_no_words({what, ", RUN 0"});
+    reg_expect(ADDR_RECORDS, 32'd0, '1, {what, ", RECORD_COUNT with RUN 0"});
+
+    new_offsets(offsets);
+    write_offsets(offsets);
+    control(1, 4'hF, 4'h0, 3'd0, restart);
+    end_capture(what);
+    expect_merged(start, offsets, what);
+  endtask
+
+  // Heads of modules 0 to 2 wait for module 3 while the offsets change
+  task merge_heads(bit run_held, string what);
+    logic [31:0] start;
+    logic [31:0] offsets [4];
+    logic [31:0] latest;
+    start = 32'h0020_0000;
+    write_offsets('{0, 0, 0, 0});
+    begin_capture(start, 4'hF);
+    start_streams(start);
+    for (int n = 0; n < 3; n++)
+      send_stream(n, random_range(20, 60), 6);
+    wait_links_idle();
+    #1000;
+    expect_stalled({what, ", waiting for module 3"}, 4'b0111);
+    expect_no_words({what, ", waiting for module 3"});
+
+    new_offsets(offsets);
+    if (!run_held)
+      control(0, 4'hF);
+    write_offsets(offsets);
+    if (!run_held)
+      control(1, 4'hF);
+
+    // Module 3 corrected after every other record
+    latest = start;
+    for (int n = 0; n < 3; n++)
+      if (next_time[n] + offsets[n] - start > latest - start)
+        latest = next_time[n] + offsets[n];
+    for (int k = 1; k <= 5; k++)
+      send_record(3, random32(), latest - offsets[3] + 32'(40 * k));
+    end_capture(what);
+    expect_merged(start, offsets, what);
+  endtask
+
+  // Module 0's head is disabled while T moves past it
+  task merge_disabled_head(string what);
+    logic [31:0] stamp;
+    logic [31:0] previous;
+    int count;
+    write_offsets('{0, 0, 0, 0});
+    begin_capture(32'd50, 4'h7);
+    send_record(0, random32(), 32'd100);
+    send_record(1, random32(), 32'd105);
+    wait_links_idle();
+    #1000;
+    expect_stalled({what, ", heads of modules 0 and 1"}, 4'b0011);
+
+    control(1, 4'h6);
+    send_record(2, random32(), 32'd106);
+    send_record(2, random32(), 32'd160);
+    wait_links_idle();
+    #1000;
+    expect_order('{32'd105}, '{4'b0010}, {what, ", module 0 disabled"});
+
+    control(1, 4'h7);
+    for (int i = 0; i < 10; i++) begin
+      send_record(1, random32(), 32'(200 + 10 * i));
+      send_record(2, random32(), 32'(201 + 10 * i));
+      send_record(0, random32(), 32'(202 + 10 * i));
+    end
+    end_capture(what);
+
+    // Each record once. Module 0's record at 100 may come anywhere, and the
+    // words before it and after it each come in time order.
+    if (capture_words.size() != 34)
+      fail($sformatf("%s: %0d words, expected 34", what, capture_words.size()));
+    for (int n = 0; n < 4; n++)
+      foreach (sent[n][i])
+        if (sent[n][i].kind == ITEM_RECORD) begin
+          count = 0;
+          foreach (capture_words[k])
+            if (capture_words[k][31:0] == sent[n][i].timestamp && capture_words[k][51:48] == 4'(1 << n))
+              count++;
+          if (count != 1)
+            fail($sformatf("%s: record %0d of module %0d in %0d words", what, sent[n][i].timestamp, n,
+                           count));
+        end
+    previous = 32'd50;
+    foreach (capture_words[k]) begin
+      stamp = capture_words[k][31:0];
+      if (stamp != 32'd100 && stamp <= previous) begin
+        fail($sformatf("%s: word %0d is %s after TIME %0d", what, k, word_text(capture_words[k]),
+                       previous));
+        break;
+      end
+      previous = stamp;
+    end
+  endtask
+
+  // Module 1's record of the open event's time leaves the enabled heads
+  task merge_open_event(logic [31:0] base, string what);
+    write_offsets('{0, 0, 0, 0});
+    begin_capture(base - 32'd50, 4'h7);
+    send_record(0, random32(), base + 32'd100);
+    send_record(1, random32(), base + 32'd100);
+    send_record(2, random32(), base + 32'd110);
+    wait_links_idle();
+    #1000;
+    expect_stalled({what, ", waiting for module 0"}, 4'b0110);
+    reg_expect(ADDR_RECORDS, 32'd1, '1, {what, ", RECORD_COUNT waiting for module 0"});
+    expect_no_words({what, ", waiting for module 0"});
+
+    control(1, 4'h5);
+    send_marker(0);
+    wait_links_idle();
+    #1000;
+    expect_order('{base + 32'd100, base + 32'd110}, '{4'b0001, 4'b0100}, {what, ", module 1 disabled"});
+
+    control(1, 4'h7);
+    send_marker(1);
+    send_marker(2);
+    wait_links_idle();
+    check_matches_done();
+    check_settled(what);
+    expect_order('{base + 32'd100, base + 32'd110, base + 32'd100}, '{4'b0001, 4'b0100, 4'b0010}, what);
+  endtask
+
+  // The same with two modules, and module 0's next record after the disable
+  task merge_open_pair(logic [31:0] base, string what);
+    write_offsets('{0, 0, 0, 0});
+    begin_capture(base - 32'd50, 4'h3);
+    send_record(0, random32(), base + 32'd100);
+    send_record(1, random32(), base + 32'd100);
+    wait_links_idle();
+    #1000;
+    expect_stalled({what, ", waiting for module 0"}, 4'b0010);
+    reg_expect(ADDR_RECORDS, 32'd1, '1, {what, ", RECORD_COUNT waiting for module 0"});
+    expect_no_words({what, ", waiting for module 0"});
+
+    control(1, 4'h1);
+    send_record(0, random32(), base + 32'd200);
+    wait_links_idle();
+    #1000;
+    expect_order('{base + 32'd100, base + 32'd200}, '{4'b0001, 4'b0001}, {what, ", module 1 disabled"});
+
+    control(1, 4'h3);
+    end_capture(what);
+    expect_order('{base + 32'd100, base + 32'd200, base + 32'd100}, '{4'b0001, 4'b0001, 4'b0010}, what);
+  endtask
+
+  task merge_capture(string name);
+    case (name)
+      "prefetch":         merge_prefetch(0, "offsets written over the prefetch queues");
+      "prefetch_restart": merge_prefetch(1, "offsets written over the prefetch queues, restart");
+      "heads":            merge_heads(0, "offsets written over the heads, RUN 0");
+      "heads_run":        merge_heads(1, "offsets written over the heads, RUN 1");
+      "disabled":         merge_disabled_head("head disabled while T moves past it");
+      "open":             merge_open_event(32'h0030_0000, "event left open by a disabled module");
+      "open_pair":        merge_open_pair(32'h0040_0000, "event left open, two modules");
+      default:            fail($sformatf("no merge capture named %s", name));
+    endcase
+  endtask
+
+  // Part of the wrap run. As a run of its own, +case= runs one capture alone.
+  task test_merge();
+    string names [$];
+    string only;
+    watchdog_us = now_us() + 150.0;
+    every_event_matches();
+    names = '{"prefetch", "prefetch_restart", "heads", "heads_run", "disabled", "open", "open_pair"};
+    if ($value$plusargs("case=%s", only))
+      names = '{only};
+    foreach (names[i])
+      merge_capture(names[i]);
+  endtask
+
+  // ==========================================================================
   //  random
   // ==========================================================================
 
@@ -1780,6 +2017,7 @@
       "resets":     test_resets();
       "registers":  test_registers();
       "sequencer":  test_sequencer();
+      "merge":      test_merge();
       "random":     test_random();
       "restart":    test_restart();
       "pulse":      test_pulse();
