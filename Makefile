@@ -37,6 +37,7 @@ cts_INPUTS       = flow/config.mk flow/netlist.tcl flow/clock_common.tcl flow/cl
 route_INPUTS     = flow/config.mk flow/global_route.tcl
 finish_INPUTS    = flow/config.mk flow/final_timing.tcl
 eco_INPUTS       = flow/config.mk flow/netlist.tcl flow/clock_common.tcl flow/eco.tcl flow/final_timing.tcl
+eco_setup_INPUTS = flow/config.mk flow/eco_setup.tcl flow/final_timing.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -80,12 +81,16 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # off (record eco10). The first round's database is therefore extracted
 # again, by the same step into a folder of its own, and a second round in
 # the variant eco2 chooses the SRAM clock buffers' cells on that extraction
-# and moves no feed. Sign-off and the own checks judge the second round's
-# database.
+# and moves no feed. A third round in the variant eco3 times the second
+# round's database on its own extraction and resizes the slowest stage of
+# each path that is still short of setup (record signoff12). Sign-off and
+# the own checks judge the third round's database.
 ECO_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/prescott/eco
 ECO2_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/prescott/eco2
 ECO_SPEF     = $(WORK_HOME)/routed_parasitics/parasitics
 ECO2_SPEF    = $(WORK_HOME)/eco_parasitics/parasitics
+ECO3_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/prescott/eco3
+ECO3_SPEF    = $(WORK_HOME)/eco2_parasitics/parasitics
 SIGNOFF_VARS = -D work=$(notdir $(WORK_HOME))
 
 # Sign-off's extraction of flow variant $(1)'s final database into the
@@ -97,12 +102,13 @@ test -s $@
 endef
 
 # ECO round $(1) in the folder of the target, flow variant $(2), on the
-# final database in the folder $(3), against the extraction in $(4)
+# final database in the folder $(3), against the extraction in $(4), with
+# the script $(5)
 define eco_round
 mkdir -p $(@D)
 cp $(3)/6_final.odb $(3)/6_final.sdc $(@D)/
 cp $(3)/6_final.sdc $(@D)/6_1_fill.sdc
-ECO_ROUND=$(1) ECO_SPEF=$(4) $(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_0_eco
+ECO_ROUND=$(1) ECO_SPEF=$(4) $(ORFS) FLOW_VARIANT=$(2) run RUN_SCRIPT=$(CURDIR)/flow/$(5) RUN_LOG_NAME_STEM=6_0_eco
 $(ORFS) FLOW_VARIANT=$(2) do-6_report
 endef
 
@@ -110,7 +116,7 @@ $(ECO_SPEF)/slow_1p08V_125C.spef: $(RESULTS)/6_final.gds
 	$(call extract,base,routed_parasitics)
 
 $(ECO_RESULTS)/6_final.odb: $(ECO_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco.sum
-	$(call eco_round,1,eco,$(RESULTS),$(ECO_SPEF))
+	$(call eco_round,1,eco,$(RESULTS),$(ECO_SPEF),eco.tcl)
 
 $(ECO_RESULTS)/6_final.gds: $(ECO_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=eco do-gds
@@ -119,16 +125,25 @@ $(ECO2_SPEF)/slow_1p08V_125C.spef: $(ECO_RESULTS)/6_final.gds
 	$(call extract,eco,eco_parasitics)
 
 $(ECO2_RESULTS)/6_final.odb: $(ECO2_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco.sum
-	$(call eco_round,2,eco2,$(ECO_RESULTS),$(ECO2_SPEF))
+	$(call eco_round,2,eco2,$(ECO_RESULTS),$(ECO2_SPEF),eco.tcl)
 
 $(ECO2_RESULTS)/6_final.gds: $(ECO2_RESULTS)/6_final.odb
 	$(ORFS) FLOW_VARIANT=eco2 do-gds
 
-eco: $(ECO2_RESULTS)/6_final.gds
+$(ECO3_SPEF)/slow_1p08V_125C.spef: $(ECO2_RESULTS)/6_final.gds
+	$(call extract,eco2,eco2_parasitics)
+
+$(ECO3_RESULTS)/6_final.odb: $(ECO3_SPEF)/slow_1p08V_125C.spef $(STAMPS)/eco_setup.sum
+	$(call eco_round,3,eco3,$(ECO2_RESULTS),$(ECO3_SPEF),eco_setup.tcl)
+
+$(ECO3_RESULTS)/6_final.gds: $(ECO3_RESULTS)/6_final.odb
+	$(ORFS) FLOW_VARIANT=eco3 do-gds
+
+eco: $(ECO3_RESULTS)/6_final.gds
 
 # The sign-off run and the own checks each run to the end, and the target
 # fails if either failed.
-FINAL_DB = $(ECO2_RESULTS)/6_final
+FINAL_DB = $(ECO3_RESULTS)/6_final
 
 signoff: $(FINAL_DB).gds
 	status=0; \

@@ -7,7 +7,7 @@ design  = "design.json"
 
 [vars]
 work    = "orfs"
-variant = "eco2"
+variant = "eco3"
 
 [files]
 synth = "build/$work/results/ihp-sg13g2/prescott/base/1_2_yosys.v"
