@@ -19,6 +19,13 @@ These notes go with release 1.1 of the block, whose layout is that of run
 signoff11 (record signoff11). The figures below are from that run unless
 another run is named.
 
+Release 1.2 (run signoff12, record signoff12) has the same ports, pins,
+outline and modes. Its views have not been built, so the views and figures
+below remain release 1.1's. On its layout core_clk reaches the flip-flops
+from 2.193 to 2.834 ns at the slow corner and from 0.967 to 1.282 ns at the
+fast one, the other clocks at most 1.348 ns, the block draws 32.49 mW in
+the workload and drops 1.22 mV.
+
 1 Views
 =======
 

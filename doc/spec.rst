@@ -641,7 +641,10 @@ After routing, the first ECO round chooses each pin's buffer cell, and a
 new feed where no cell gives both leads, on sign-off's extraction; it
 repeats the choice over all pins until a pass moves no feed, since a
 buffer that leaves a net speeds up the others on it. The second round,
-on the extraction of the first round's result, chooses cells only.
+on the extraction of the first round's result, chooses cells only. A third
+round, on the extraction of the second round's result, gives the slowest
+stage of each path still short of 0.1 ns of setup the next stronger cell
+of its kind, since the first two rounds' repairs time new nets on estimates.
 
 Each lclkN is a small tree from its west pin. One branch clocks the fenced
 capture group and another reaches A_CLK of both SRAMs and the write-side

@@ -77,6 +77,16 @@ eco23      f8ddc9e   eco     +0.28      ..        ..         0.00      ..       
 eco24      f8ddc9e   eco     +0.28      ..        ..         0.00      ..        ..        ..     ..
 signoff11  f8ddc9e   full    +0.2805    ..        ..         0.00      +0.041    0         0      1,132,060
 release11  41e7e53   full    +0.2805    ..        ..         0.00      +0.041    0         0      1,132,060
+function3  b6132d0   bench   ..         ..        ..         ..        ..        ..        ..     ..
+place9     ..        place   -0.52      ..        ..         ..        ..        ..        ..     851,656
+place10    ..        place   -0.17      ..        ..         ..        ..        ..        ..     855,294
+place11    b6132d0   place   +0.260     +0.87     ..         0.00      -0.269    ..        ..     855,058
+route13    b6132d0   route   -0.16      ..        ..         -0.27     ..        0         0      ..
+eco25      b6132d0   eco     -0.21      ..        ..         -0.21     ..        ..        0      ..
+eco26      b6132d0   eco     +0.22      ..        ..         0.00      ..        ..        0      ..
+eco27      b4ec554   eco     +0.22      ..        ..         0.00      ..        ..        0      ..
+signoff12  b6132d0   full    +0.218     ..        ..         0.00      +0.038    0         0      1,147,762
+release12  b4ec554   full    +0.218     ..        ..         0.00      +0.038    0         0      1,147,762
 =========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -202,3 +212,17 @@ Notes on the runs:
   its ECO rounds, which equal eco21 and eco22 (record signoff11). release11
   is the release run of sign-off on its database, from commit 41e7e53
   (record signoff11, section 4).
+- function3 is sign-off's function checks on b6132d0, with the merge
+  captures that failed on the RTL of ebc4681 (record function3).
+- place9 and place10 placed the merge fix before b6132d0, with the offset
+  adders written as ``+`` and then as kept Brent-Kung adders, and place10
+  with emission still waiting for a winner. Both would have widened the die
+  to 1626 x 2439 um. place10's slack is that before detailed placement.
+  place11 is the placement of run signoff12, on the frozen outline (record
+  place9).
+- signoff12 is one ``make signoff`` from a clean checkout of b6132d0,
+  stopped after its second ECO round and continued with b4ec554, the
+  build of release 1.2: route13 is its routed database, eco25 to eco27 its
+  three ECO rounds (record signoff12). release12 is the release run of
+  sign-off on its database from the project checkout (record signoff12,
+  section 5).
