@@ -4,8 +4,10 @@
 
 # ECO_ROUND 1 repairs the routed database. ECO_ROUND 2 runs on the first
 # round's result, with the extraction of that result: it chooses the cells of
-# the SRAM clock buffers again and moves no feed and no register clock pin,
-# so that the wires it judges on are the wires that stay.
+# the SRAM clock buffers again, and moves the feed of an SRAM clock pin only
+# where no cell brings that pin's leads inside their window. It moves no
+# register clock pin and bypasses no tree buffer, so that the other wires it
+# judges on are the wires that stay.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 set eco_round [expr {[info exists ::env(ECO_ROUND)] ? $::env(ECO_ROUND) : 1}]
@@ -128,40 +130,54 @@ puts "ECO: $clock_moves register clock pins moved"
 # ----------------------------------------------------------------------------
 
 # The own clock report holds core_clk's insertion to 2.7 ns and its skew to
-# 0.6 ns at the slow corner, on sign-off's extraction. On the routed
-# database of run signoff10 (the same as signoff9's) the core_clk
-# flip-flops read 2.116 to 2.734 ns there, and every buffer of the tree is
-# already an sg13g2_buf_16. The tree builder pads its branches with 85
-# delay buffers (delaybuf_*, about 0.1 ns each), and the latest flip-flops
-# sit behind clock gates that such buffers hold back: the gate of
-# g_term[6].u_term.g_word[8], whose 32 flip-flops spread over 1,450 um of
-# the logic region, has three on its path (0.37 ns). While the
-# latest core_clk flip-flop arrives after tail_bound ns, each delay buffer
-# on its path is tried bypassed, its loads moved to its driver's net, and
-# the bypass that brings the latest arrival down the most without widening
-# the spread to the earliest flip-flop is kept, and the buffer removed. The
-# arrivals are watched over the flip-flops within tail_watch ns of the
-# latest and of the earliest. The bound leaves room for the wires that the
-# routing adds. The first round alone does this; the second round moves no
-# pin.
-set tail_bound 2.62
-set tail_watch 0.2
-set tail_steps 20
+# 0.6 ns at the slow corner, on sign-off's extraction. Every buffer of the
+# tree is an sg13g2_buf_16, so the latest flip-flops come earlier only with
+# fewer buffers on their path. On the routed database of run signoff12 the
+# core_clk flip-flops read 2.192 to 2.844 ns there. The tree builder pads
+# its branches with delay buffers (delaybuf_*, about 0.1 ns each): five lie
+# on the root of the ungated register tree and up to four ahead of a clock
+# gate. Behind each gate of the term words, whose 32 flip-flops spread over
+# some 700 um, it builds four levels of two-way branches, and those
+# flip-flops, up to 0.85 ns after their gate's output, come last where no
+# delay buffer lies on their path.
+#
+# While the latest flip-flop arrives after tail_bound ns, the buffers on its
+# path are taken in turn, the delay buffers from the port down and then the
+# others from the flip-flop up, and the first that can go is bypassed: its
+# loads move to its driver's net, and it is removed. A buffer can go
+# when its driver is a buffer (never a clock gate or the port), its driver
+# then has at most 8 loads, the bounding box of that driver and its loads
+# stays within bypass_reach um, and no flip-flop behind it falls below
+# tail_bound less skew_bound. Its flip-flops are taken to come earlier by
+# the buffer's own delay, as timed on the extraction before any bypass: a
+# net whose pins change loses its extracted wires in the timer, so the
+# timer can't judge a bypass once made. A flip-flop that no buffer can bring earlier is left.
+# A delay buffer lies beside its driver, so its delay is what a bypass
+# saves. A tree buffer's wire stays and its driver drives it too, so less is
+# saved: in run eco28, which took the buffers from the port down alone,
+# with a reach of 800 um and a bound of 2.55 ns, the latest
+# flip-flop came out at 2.687 ns for 2.544 predicted, and bypasses of the
+# core_clk trunk had saved about half their delay. The reach keeps the
+# bypasses to short nets, and the bound leaves room for what they fall
+# short of. The first round alone does this.
+set tail_bound   2.5
+set skew_bound   0.5
+set bypass_reach 600
 
 proc clock_latency {iterm} {
     return [expr {[arrival $iterm] - $::clock_origin}]
 }
 
-# Delay buffers between a register's clock pin and the port, through
-# buffers and gates
-proc path_delay_buffers {iterm} {
+# Buffers between a register's clock pin and the port, through buffers and
+# gates, from the port down
+proc path_buffers {iterm} {
     set buffers {}
     while 1 {
         set driver [driver_of [$iterm getNet]]
         if {$driver eq ""} break
         set inst [$driver getInst]
         if {[is_buffer $inst]} {
-            if {[string match delaybuf_* [$inst getName]]} { lappend buffers $inst }
+            set buffers [linsert $buffers 0 $inst]
             set iterm [$inst findITerm A]
         } elseif {[is_gate $inst]} {
             set iterm [$inst findITerm CLK]
@@ -172,15 +188,7 @@ proc path_delay_buffers {iterm} {
     return $buffers
 }
 
-# Latest and earliest arrival over two lists of clock pins
-proc arrival_span {late early} {
-    set latest [tcl::mathfunc::max {*}[lmap iterm $late { clock_latency $iterm }]]
-    set earliest [tcl::mathfunc::min {*}[lmap iterm $early { clock_latency $iterm }]]
-    return [list $latest $earliest]
-}
-
-# A buffer's loads move to its input net, and the buffer leaves that net;
-# returns what restore_buffer needs
+# A buffer's loads move to its input net, and the buffer leaves that net
 proc bypass_buffer {buffer} {
     set input [$buffer findITerm A]
     set in_net [$input getNet]
@@ -194,65 +202,96 @@ proc bypass_buffer {buffer} {
     return [list $in_net $out_net $loads]
 }
 
-proc restore_buffer {buffer state} {
-    lassign $state in_net out_net loads
-    [$buffer findITerm A] connect $in_net
-    foreach iterm $loads {
-        $iterm disconnect
-        $iterm connect $out_net
+# Half perimeter in um of the box round a net's driver and loads, with the
+# loads of a buffer that would be bypassed
+proc merged_box_um {net buffer} {
+    set insts [list [[driver_of $net] getInst]]
+    foreach iterm [loads_of $net] {
+        if {[$iterm getInst] ne $buffer} { lappend insts [$iterm getInst] }
     }
+    foreach iterm [loads_of [[$buffer findITerm X] getNet]] { lappend insts [$iterm getInst] }
+    set xs [lmap inst $insts { lindex [centre $inst] 0 }]
+    set ys [lmap inst $insts { lindex [centre $inst] 1 }]
+    set dbu [[ord::get_db_block] getDbUnitsPerMicron]
+    return [expr {double([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]
+                       + [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) / $dbu}]
 }
 
 if {$eco_round == 1} {
     set ::clock_origin [get_property [sta::get_port_pin [get_ports core_clk]] arrival_max_rise]
-    set flops {}
+    set latency {}
     foreach iterm [clock_sinks core_clk] {
-        if {[[[$iterm getInst] getMaster] isBlock]} continue
-        lappend flops [list [clock_latency $iterm] $iterm]
+        set master [[$iterm getInst] getMaster]
+        if {[$master isBlock] || ![$master isSequential]} continue
+        dict set latency $iterm [clock_latency $iterm]
     }
-    set flops [lsort -real -index 0 $flops]
-    set earliest [lindex $flops 0 0]
-    set latest [lindex $flops end 0]
-    set late_watch [lmap flop $flops { expr {[lindex $flop 0] >= $latest - $tail_watch ? [lindex $flop 1] : [continue]} }]
-    set early_watch [lmap flop $flops { expr {[lindex $flop 0] <= $earliest + $tail_watch ? [lindex $flop 1] : [continue]} }]
-    puts [format "ECO: core_clk flip-flops %.3f to %.3f ns at the slow corner, %d and %d within %.2f ns of either end" \
-        $earliest $latest [llength $early_watch] [llength $late_watch] $tail_watch]
-    set bypassed 0
-    while {$latest > $tail_bound && $bypassed < $tail_steps} {
-        set last ""
-        foreach iterm $late_watch {
-            if {$last eq "" || [clock_latency $iterm] > [clock_latency $last]} { set last $iterm }
-        }
-        set best ""
-        foreach buffer [path_delay_buffers $last] {
-            set in_net [[$buffer findITerm A] getNet]
-            set out_net [[$buffer findITerm X] getNet]
-            if {[llength [loads_of $in_net]] - 1 + [llength [loads_of $out_net]] > 8} continue
-            set state [bypass_buffer $buffer]
-            lassign [arrival_span $late_watch $early_watch] trial_latest trial_earliest
-            restore_buffer $buffer $state
-            if {$trial_latest - $trial_earliest > $latest - $earliest + 0.001} continue
-            if {$best eq "" || $trial_latest < [lindex $best 0]} {
-                set best [list $trial_latest $trial_earliest $buffer]
+    set arrivals [lsort -real [dict values $latency]]
+    puts [format "ECO: core_clk flip-flops %.3f to %.3f ns at the slow corner" [lindex $arrivals 0] [lindex $arrivals end]]
+    set floor [expr {$tail_bound - $skew_bound}]
+
+    # Flip-flops behind each buffer, and the buffer's delay, read before any
+    # bypass
+    set behind {}
+    set own_delay {}
+    dict for {iterm value} $latency {
+        foreach buffer [path_buffers $iterm] {
+            dict lappend behind $buffer $iterm
+            if {![dict exists $own_delay $buffer]} {
+                dict set own_delay $buffer [expr {[arrival [$buffer findITerm X]] - [arrival [$buffer findITerm A]]}]
             }
         }
-        if {$best eq "" || [lindex $best 0] >= $latest - 0.001} {
-            puts [format "ECO: no delay buffer bypass brings %s earlier than %.3f ns" [[$last getInst] getName] $latest]
+    }
+
+    set bypassed 0
+    set left {}
+    while 1 {
+        set last ""
+        dict for {iterm value} $latency {
+            if {[dict exists $left $iterm]} continue
+            if {$last eq "" || $value > [dict get $latency $last]} { set last $iterm }
+        }
+        if {$last eq "" || [dict get $latency $last] <= $tail_bound} break
+
+        set chosen ""
+        set path [path_buffers $last]
+        set delay_buffers [lmap buffer $path { expr {[string match delaybuf_* [$buffer getName]] ? $buffer : [continue]} }]
+        set tree_buffers [lmap buffer $path { expr {[string match delaybuf_* [$buffer getName]] ? [continue] : $buffer} }]
+        foreach buffer [concat $delay_buffers [lreverse $tree_buffers]] {
+            set in_net [[$buffer findITerm A] getNet]
+            set driver [driver_of $in_net]
+            if {$driver eq "" || ![is_buffer [$driver getInst]]} continue
+            if {[llength [loads_of $in_net]] - 1 + [llength [loads_of [[$buffer findITerm X] getNet]]] > 8} continue
+            if {[merged_box_um $in_net $buffer] > $bypass_reach} continue
+            set delay [dict get $own_delay $buffer]
+            set lowest [tcl::mathfunc::min {*}[lmap iterm [dict get $behind $buffer] { dict get $latency $iterm }]]
+            if {$lowest - $delay < $floor} continue
+            set chosen $buffer
             break
         }
-        lassign $best latest earliest buffer
-        lassign [bypass_buffer $buffer] in_net out_net loads
-        puts [format "ECO: %s bypassed, %d loads on %s, core_clk flip-flops %.3f to %.3f ns" [$buffer getName] \
-            [llength $loads] [$in_net getName] $earliest $latest]
+        if {$chosen eq ""} {
+            dict set left $last 1
+            continue
+        }
+        foreach iterm [dict get $behind $chosen] {
+            dict set latency $iterm [expr {[dict get $latency $iterm] - $delay}]
+        }
+        lassign [bypass_buffer $chosen] in_net out_net loads
+        puts [format "ECO: %s bypassed (%.3f ns, %d flip-flops), %d loads on %s" [$chosen getName] $delay \
+            [llength [dict get $behind $chosen]] [llength $loads] [$in_net getName]]
         dict set ::rewired [$in_net getName] $in_net
         dict unset ::rewired [$out_net getName]
-        odb::dbInst_destroy $buffer
+        odb::dbInst_destroy $chosen
         odb::dbNet_destroy $out_net
         incr bypassed
     }
-    set flops [lsort -real [lmap flop $flops { clock_latency [lindex $flop 1] }]]
-    puts [format "ECO: %d delay buffers bypassed, core_clk flip-flops %.3f to %.3f ns, skew %.3f ns" \
-        $bypassed [lindex $flops 0] [lindex $flops end] [expr {[lindex $flops end] - [lindex $flops 0]}]]
+    set arrivals [lsort -real [dict values $latency]]
+    puts [format "ECO: %d buffers bypassed, core_clk flip-flops %.3f to %.3f ns as predicted, skew %.3f ns, %d flip-flops left after %.2f ns" \
+        $bypassed [lindex $arrivals 0] [lindex $arrivals end] [expr {[lindex $arrivals end] - [lindex $arrivals 0]}] \
+        [dict size $left] $tail_bound]
+
+    # The SRAM clock leads below are chosen on the extraction read again, so
+    # that only the nets that changed lack their wires
+    read_parasitics
 }
 
 # ----------------------------------------------------------------------------
@@ -309,7 +348,8 @@ proc best_cell {hang iterm registers cells {cut {0 0}}} {
 # The first round therefore makes its choice over all pins again until a
 # pass moves no feed, in at most lead_passes passes, and its last pass
 # moves none. The cut of a moved feed stays with its pin in later passes.
-# The second round makes one pass and moves no feed.
+# The second round makes two passes: the first moves the feed of a pin that
+# no cell brings inside, and the second moves none.
 set lead_passes 3
 set ::lead_cuts {}
 
@@ -369,7 +409,7 @@ proc lead_pass {moves} {
     return $moved
 }
 
-set passes [expr {$eco_round == 1 ? $lead_passes : 1}]
+set passes [expr {$eco_round == 1 ? $lead_passes : 2}]
 for {set pass 1} {$pass <= $passes} {incr pass} {
     puts "ECO: SRAM clock leads, pass $pass of at most $passes"
     set moved [lead_pass [expr {$pass < $passes}]]

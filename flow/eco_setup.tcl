@@ -2,10 +2,9 @@
 #  eco_setup.tcl    Setup repair of single paths on the routed database
 # ============================================================================
 
-# The second ECO round's repair times new and moved nets on estimates, and
-# it passed a term hit path that sign-off's extraction put 0.21 ns short
-# (record signoff12). This round times the routed database on sign-off's
-# extraction alone. On each path below the margin, the stage with the
+# The third ECO round. It runs on the second round's database and times it
+# on sign-off's extraction of that database alone, so that no net is timed
+# on an estimate. On each path below the setup margin, the stage with the
 # largest delay gets the next stronger cell of its kind, and the paths are
 # timed again, until none is left below the margin or no stage can grow.
 # Only the resized cells are legalized and their nets routed again.
