@@ -142,27 +142,37 @@ puts "ECO: $clock_moves register clock pins moved"
 # delay buffer lies on their path.
 #
 # While the latest flip-flop arrives after tail_bound ns, the buffers on its
-# path are taken in turn, the delay buffers from the port down and then the
-# others from the flip-flop up, and the first that can go is bypassed: its
-# loads move to its driver's net, and it is removed. A buffer can go
-# when its driver is a buffer (never a clock gate or the port), its driver
-# then has at most 8 loads, the bounding box of that driver and its loads
-# stays within bypass_reach um, and no flip-flop behind it falls below
-# tail_bound less skew_bound. Its flip-flops are taken to come earlier by
-# the buffer's own delay, as timed on the extraction before any bypass: a
-# net whose pins change loses its extracted wires in the timer, so the
-# timer can't judge a bypass once made. A flip-flop that no buffer can bring earlier is left.
-# A delay buffer lies beside its driver, so its delay is what a bypass
-# saves. A tree buffer's wire stays and its driver drives it too, so less is
-# saved: in run eco28, which took the buffers from the port down alone,
-# with a reach of 800 um and a bound of 2.55 ns, the latest
-# flip-flop came out at 2.687 ns for 2.544 predicted, and bypasses of the
-# core_clk trunk had saved about half their delay. The reach keeps the
-# bypasses to short nets, and the bound leaves room for what they fall
-# short of. The first round alone does this.
-set tail_bound   2.5
-set skew_bound   0.5
-set bypass_reach 600
+# path are taken from the port down, and the first that can go is
+# bypassed: its loads move to its driver's net, and it is removed. A buffer
+# can go when its driver is a buffer (never a clock gate or the port), its
+# driver then has at most 8 loads, the bounding box of that driver and its
+# loads stays within bypass_reach um, and no flip-flop behind it falls
+# below tail_bound less skew_bound. A tree buffer can go only where it
+# repeats a wire to one load. A net whose pins change loses its extracted
+# wires in the timer, so the timer can't judge a bypass once made: the
+# flip-flops behind a buffer are taken to come earlier by a share of the
+# buffer's own delay, as timed on the extraction before any bypass. A delay
+# buffer lies beside its driver, so its whole delay is saved. A repeater's
+# wire stays and its driver drives that wire too, so only tree_share of
+# its delay is counted.
+#
+# Both limits on tree buffers were measured on trials on the routed
+# database of run signoff12, timed on sign-off's extraction after the
+# round's routes. In run eco28, with the whole delay counted for every
+# buffer, a reach of 800 um and a bound of 2.55 ns, bypasses of two
+# repeaters of the core_clk trunk saved about half their delay, and the
+# latest flip-flop came out at 2.687 ns for 2.544 ns predicted. In run
+# eco29, which took tree buffers with several loads from the flip-flop up,
+# a leaf and three levels of the tree behind u_state.u_previous_gate came
+# out slower than before, and the latest flip-flop at 2.900 ns. The skew
+# bound keeps the earliest flip-flops, which come earlier with the
+# repeaters, where the latest can still meet the skew target. A flip-flop
+# that no buffer can bring earlier is left. The first round alone does
+# this.
+set tail_bound   2.55
+set skew_bound   0.43
+set bypass_reach 800
+set tree_share   0.5
 
 proc clock_latency {iterm} {
     return [expr {[arrival $iterm] - $::clock_origin}]
@@ -253,16 +263,17 @@ if {$eco_round == 1} {
         if {$last eq "" || [dict get $latency $last] <= $tail_bound} break
 
         set chosen ""
-        set path [path_buffers $last]
-        set delay_buffers [lmap buffer $path { expr {[string match delaybuf_* [$buffer getName]] ? $buffer : [continue]} }]
-        set tree_buffers [lmap buffer $path { expr {[string match delaybuf_* [$buffer getName]] ? [continue] : $buffer} }]
-        foreach buffer [concat $delay_buffers [lreverse $tree_buffers]] {
+        foreach buffer [path_buffers $last] {
             set in_net [[$buffer findITerm A] getNet]
             set driver [driver_of $in_net]
             if {$driver eq "" || ![is_buffer [$driver getInst]]} continue
             if {[llength [loads_of $in_net]] - 1 + [llength [loads_of [[$buffer findITerm X] getNet]]] > 8} continue
             if {[merged_box_um $in_net $buffer] > $bypass_reach} continue
             set delay [dict get $own_delay $buffer]
+            if {![string match delaybuf_* [$buffer getName]]} {
+                if {[llength [loads_of [[$buffer findITerm X] getNet]]] != 1} continue
+                set delay [expr {$tree_share * $delay}]
+            }
             set lowest [tcl::mathfunc::min {*}[lmap iterm [dict get $behind $buffer] { dict get $latency $iterm }]]
             if {$lowest - $delay < $floor} continue
             set chosen $buffer
