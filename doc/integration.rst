@@ -15,16 +15,11 @@ flat IHP SG13G2 block named ``prescott`` with eight SRAM macros inside. Its
 ports and registers are specified in the interface specification, and its
 floorplan, clocks and budgets in the Prescott-CSE specification.
 
-These notes go with release 1.1 of the block, whose layout is that of run
-signoff11 (record signoff11). The figures below are from that run unless
-another run is named.
-
-Release 1.2 (run signoff12, record signoff12) has the same ports, pins,
-outline and modes. Its views have not been built, so the views and figures
-below remain release 1.1's. On its layout core_clk reaches the flip-flops
-from 2.193 to 2.834 ns at the slow corner and from 0.967 to 1.282 ns at the
-fast one, the other clocks at most 1.348 ns, the block draws 32.49 mW in
-the workload and drops 1.22 mV.
+These notes go with release 1.2 of the block, whose layout is that of run
+signoff13 (record signoff13). The figures below are from that run unless
+another run is named. Release 1.2 is not signed off: its core_clk
+insertion and 7 of its 32 SRAM clock lead checks miss the block's own
+targets (section 3), while sign-off passes.
 
 1 Views
 =======
@@ -32,7 +27,7 @@ the workload and drops 1.22 mV.
 The views are built from the final routed database with ``make views`` and
 are written to build/orfs/views, or to the folder named by VIEWS. They are
 handed over and not committed. Up to four sessions of one thread run side by
-side, and a build took a few minutes in run signoff11. The files are listed
+side, and a build took a few minutes in run signoff13. The files are listed
 below.
 
 ==========================  ===================================================
@@ -162,25 +157,29 @@ In the shift mode the tester drives all six clock pins at 25 MHz. The block
 contains its own clock trees, and their insertion delays are part of its
 Liberty models. The table below gives the insertion delay of each clock from
 its pin to the flip-flops, late latency at the slow and fast corners on the
-release layout (run signoff11), on the extraction at sign-off's capacitance
+release layout (run signoff13), on the extraction at sign-off's capacitance
 factor of each corner (1.12 times the nominal at the slow corner, 0.88
 times at the fast one), so that the chip's tree can balance to it.
 
 =========  ====================  ====================
 Clock      Slow corner (ns)      Fast corner (ns)
 =========  ====================  ====================
-core_clk   2.115 to 2.630        0.940 to 1.194
-lclk0      1.144 to 1.236        0.485 to 0.528
-lclk1      1.131 to 1.271        0.485 to 0.532
-lclk2      1.205 to 1.286        0.510 to 0.557
-lclk3      1.139 to 1.234        0.492 to 0.517
-reg_clk    1.133 to 1.196        0.470 to 0.505
+core_clk   2.147 to 2.721        0.934 to 1.238
+lclk0      1.170 to 1.270        0.497 to 0.536
+lclk1      1.160 to 1.300        0.485 to 0.547
+lclk2      1.149 to 1.362        0.491 to 0.575
+lclk3      1.181 to 1.302        0.502 to 0.547
+reg_clk    1.099 to 1.227        0.454 to 0.525
 =========  ====================  ====================
 
 Each SRAM clock pin leads the mean of the flip-flops at its pins by 0.2 to
-0.5 ns, so that the SRAM inputs keep their hold margin. In run signoff11 all
-16 pins do so at each corner (0.438 to 0.499 ns slow, 0.202 to 0.225 ns
-fast). Sign-off's hold check passes at every SRAM pin at every corner.
+0.5 ns, so that the SRAM inputs keep their hold margin. In run signoff13,
+14 pins do so at the slow corner and 11 at the fast one: A_CLK of
+u_ram_time1 leads by 0.500 ns at the slow corner, just over, B_CLK of
+u_ram_time3 by 0.186 ns at the slow corner and 0.022 ns at the fast one,
+and the B_CLK pins of u_ram_channels0, u_ram_channels3, u_ram_time1 and
+u_ram_time2 by 0.152 to 0.196 ns at the fast corner (record signoff13).
+Sign-off's hold check passes at every SRAM pin at every corner.
 The leads are inside the block and need nothing from the chip.
 
 4 Port timing
@@ -283,10 +282,9 @@ Metal5 only.
 The block's static IR drop is at most 3% per rail, measured from its
 TopMetal1 pins to the cells. This is the block's share of the chip's budget.
 The drop of the chip's grid up to the block's pins adds to it and must fit in
-the rest of the chip's budget. In run signoff11 the block drew 32.45 mW in
-the bench's sustained workload (19.94 mW of it in the clock network, 1.24 mW
-in the SRAMs and 0.02 mW of leakage) and dropped 1.65 mV, 0.14% of the
-supply, from its pins.
+the rest of the chip's budget. In run signoff13 the block drew 32.27 mW in
+the bench's sustained workload (19.66 mW of it in the clock network) and
+dropped 1.22 mV, 0.10% of the supply, from its pins.
 
 9 Scan access
 =============
@@ -294,20 +292,20 @@ supply, from its pins.
 The block has 13 scan chains on scan_in[12:0] and scan_out[12:0], each
 within one clock domain, so no chain needs a lockup latch. The chains are
 listed in the table below, with the lengths that the scan check read from
-the release layout (run signoff11).
+the release layout (run signoff13).
 
 =========  ===========  ================  ==============================
 Chains     Clock        Flip-flops each   Ports
 =========  ===========  ================  ==============================
-0 to 7     core_clk     1,037 to 1,042    scan_in[7:0], scan_out[7:0]
+0 to 7     core_clk     1,038 to 1,044    scan_in[7:0], scan_out[7:0]
 8 to 11    lclk0..3     188               scan_in[11:8], scan_out[11:8]
 12         reg_clk      87                scan_in[12], scan_out[12]
 =========  ===========  ================  ==============================
 
 For shift the tester holds scan_en and test_mode at 1 and clocks all six
 clock pins at 25 MHz, with scan_in driven and scan_out strobed a quarter
-period (10 ns) from the clock edge. A core chain then takes 1,042 cycles,
-41.7 us. Capture uses the same clocks with scan_en at 0. Capture is timed
+period (10 ns) from the clock edge. A core chain then takes 1,044 cycles,
+41.8 us. Capture uses the same clocks with scan_en at 0. Capture is timed
 within each domain only, so each capture pulse clocks one domain (or the
 patterns mask captures across domains), and the scan_en tree is not timed.
 test_mode bypasses the reset synchronizers, so each reset
@@ -320,7 +318,7 @@ reach their sinks through buffer trees inside the block.
 10 Spare cells
 ==============
 
-Release 1.1 carries 140 clusters of spare cells for metal-only changes
+Release 1.2 carries 140 clusters of spare cells for metal-only changes
 (Prescott-CSE specification, section 4.6); release 1.0 had none. Each
 cluster holds the mix below, with every input tied low by a tie cell of the same cluster and no output
 connected. The gates and tie cells are dont_touch; the flip-flop's clock,
@@ -362,7 +360,7 @@ clock and be stitched into the scan chain of that clock, and the scan check
 then counts it as a scan register. The own checks count the spares by type,
 check their ties, supply pins, free outputs and dont_touch, and measure
 the worst distance from a standard cell to a cluster, which is to be about
-100 um (limit 110 um; 106.0 um on the final database of run signoff11).
+100 um (limit 110 um; 106.9 um on the final database of run signoff13).
 
 11 Not checked
 ==============

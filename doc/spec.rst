@@ -614,10 +614,14 @@ such group gets a leaf buffer of its own, so that every ungated flip-flop
 sits the same number of stages from the root (record clock2). The tree
 builder also pads its branches with delay buffers, and a clock gate whose
 flip-flops spread far then brings them last. After routing, the first ECO
-round bypasses such delay buffers on the paths of the latest core_clk
-flip-flops, one at a time and only where the spread to the earliest does
-not grow, while the latest arrives after 2.62 ns at the slow corner on
-sign-off's extraction (record signoff10).
+round takes the buffers on the path of the latest core_clk flip-flop from
+the port down and bypasses the first that can go, while the latest is
+predicted after 2.55 ns at the slow corner on sign-off's extraction. A
+delay buffer can go, and a tree buffer only where it repeats a wire to one
+load, when its driver keeps at most eight loads within 800 um and no
+flip-flop behind it falls below 2.12 ns. A delay buffer's bypass saves its
+delay, and a repeater's about half of it, since its wire stays (record
+signoff13).
 
 A placed trunk down the west side of the logic region, with a branch into
 each pair channel, was tried first (run route1). The tree builder then left
@@ -641,7 +645,8 @@ After routing, the first ECO round chooses each pin's buffer cell, and a
 new feed where no cell gives both leads, on sign-off's extraction; it
 repeats the choice over all pins until a pass moves no feed, since a
 buffer that leaves a net speeds up the others on it. The second round,
-on the extraction of the first round's result, chooses cells only. A third
+on the extraction of the first round's result, chooses the cells again,
+and moves the feed of a pin only where no cell gives both leads. A third
 round, on the extraction of the second round's result, gives the slowest
 stage of each path still short of 0.1 ns of setup the next stronger cell
 of its kind, since the first two rounds' repairs time new nets on estimates.

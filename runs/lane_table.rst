@@ -3,7 +3,7 @@
     lane_table.rst    Slack and skew of every link lane
    ============================================================================
    Written by scripts/lane_rst.tcl (make lane-table) from
-   build/orfs/results/ihp-sg13g2/prescott/eco2/6_final.odb.
+   build/orfs/results/ihp-sg13g2/prescott/eco3/6_final.odb.
    The lanes were timed by scripts/lane_table.tcl with these parasitics
    and cell libraries:
    build/orfs/signoff/parasitics/slow_1p08V_125C.spef
@@ -30,10 +30,10 @@ The table below gives the worst slack and the spread of each link.
 ====  ==========  =========  ===========  ==========  =========  ===========  ======
 Link  Setup slow  Hold slow  Spread slow  Setup fast  Hold fast  Spread fast  Result
 ====  ==========  =========  ===========  ==========  =========  ===========  ======
-0     +2.008      +0.869     0.030        +1.708      +1.340     0.010        pass
-1     +1.967      +0.922     0.026        +1.693      +1.356     0.010        pass
-2     +2.037      +0.844     0.027        +1.716      +1.331     0.009        pass
-3     +2.040      +0.836     0.030        +1.710      +1.334     0.014        pass
+0     +1.970      +0.883     0.052        +1.692      +1.343     0.020        pass
+1     +2.042      +0.835     0.028        +1.717      +1.328     0.012        pass
+2     +1.982      +0.892     0.035        +1.700      +1.346     0.011        pass
+3     +2.087      +0.772     0.038        +1.732      +1.306     0.016        pass
 ====  ==========  =========  ===========  ==========  =========  ===========  ======
 
 2 Lanes
@@ -44,72 +44,72 @@ The table below gives every lane at both corners.
 ==============  ==========  =========  =============  ==========  =========  =============
 Lane            Setup slow  Hold slow  Data-clk slow  Setup fast  Hold fast  Data-clk fast
 ==============  ==========  =========  =============  ==========  =========  =============
-link0_data[0]   +2.042      +0.872     -1.041         +1.718      +1.341     -0.446
-link0_data[1]   +2.043      +0.871     -1.041         +1.719      +1.340     -0.447
-link0_data[2]   +2.042      +0.872     -1.040         +1.718      +1.341     -0.446
-link0_data[3]   +2.039      +0.875     -1.037         +1.717      +1.342     -0.445
-link0_data[4]   +2.044      +0.870     -1.043         +1.719      +1.340     -0.447
-link0_data[5]   +2.036      +0.877     -1.036         +1.716      +1.342     -0.445
-link0_data[6]   +2.030      +0.882     -1.031         +1.714      +1.344     -0.443
-link0_data[7]   +2.041      +0.873     -1.040         +1.718      +1.341     -0.446
-link0_data[8]   +2.031      +0.881     -1.028         +1.715      +1.343     -0.443
-link0_data[9]   +2.008      +0.903     -1.014         +1.708      +1.349     -0.438
-link0_data[10]  +2.022      +0.890     -1.024         +1.712      +1.346     -0.441
-link0_data[11]  +2.026      +0.886     -1.026         +1.712      +1.346     -0.441
-link0_data[12]  +2.013      +0.899     -1.015         +1.708      +1.349     -0.438
-link0_data[13]  +2.045      +0.869     -1.043         +1.719      +1.340     -0.447
-link0_data[14]  +2.044      +0.870     -1.042         +1.718      +1.341     -0.446
-link0_data[15]  +2.030      +0.883     -1.030         +1.713      +1.345     -0.442
-link0_frame     +2.037      +0.876     -1.035         +1.717      +1.342     -0.445
-link1_data[0]   +1.986      +0.933     -0.980         +1.700      +1.360     -0.427
-link1_data[1]   +1.993      +0.926     -0.985         +1.702      +1.359     -0.428
-link1_data[2]   +1.989      +0.929     -0.980         +1.701      +1.359     -0.427
-link1_data[3]   +1.998      +0.922     -0.990         +1.704      +1.356     -0.431
-link1_data[4]   +1.983      +0.935     -0.978         +1.698      +1.362     -0.425
-link1_data[5]   +1.968      +0.949     -0.965         +1.693      +1.366     -0.421
-link1_data[6]   +1.987      +0.931     -0.980         +1.701      +1.359     -0.427
-link1_data[7]   +1.991      +0.929     -0.984         +1.702      +1.359     -0.428
-link1_data[8]   +1.990      +0.929     -0.983         +1.701      +1.359     -0.428
-link1_data[9]   +1.967      +0.950     -0.964         +1.694      +1.365     -0.422
-link1_data[10]  +1.996      +0.923     -0.989         +1.704      +1.357     -0.430
-link1_data[11]  +1.987      +0.932     -0.980         +1.700      +1.361     -0.427
-link1_data[12]  +1.994      +0.926     -0.987         +1.702      +1.359     -0.429
-link1_data[13]  +1.990      +0.929     -0.984         +1.702      +1.359     -0.428
-link1_data[14]  +1.993      +0.926     -0.986         +1.702      +1.359     -0.428
-link1_data[15]  +1.991      +0.928     -0.984         +1.702      +1.359     -0.428
-link1_frame     +1.993      +0.926     -0.987         +1.703      +1.358     -0.429
-link2_data[0]   +2.066      +0.846     -1.065         +1.726      +1.332     -0.455
-link2_data[1]   +2.069      +0.844     -1.067         +1.727      +1.332     -0.455
-link2_data[2]   +2.063      +0.849     -1.062         +1.725      +1.333     -0.454
-link2_data[3]   +2.063      +0.850     -1.062         +1.724      +1.335     -0.453
-link2_data[4]   +2.060      +0.852     -1.057         +1.724      +1.334     -0.452
-link2_data[5]   +2.037      +0.874     -1.041         +1.716      +1.341     -0.446
-link2_data[6]   +2.055      +0.857     -1.056         +1.722      +1.336     -0.451
-link2_data[7]   +2.062      +0.850     -1.061         +1.725      +1.334     -0.453
-link2_data[8]   +2.057      +0.855     -1.056         +1.722      +1.337     -0.450
-link2_data[9]   +2.050      +0.862     -1.050         +1.720      +1.338     -0.448
-link2_data[10]  +2.063      +0.850     -1.062         +1.724      +1.335     -0.452
-link2_data[11]  +2.051      +0.861     -1.052         +1.720      +1.338     -0.449
-link2_data[12]  +2.066      +0.847     -1.064         +1.726      +1.333     -0.454
-link2_data[13]  +2.056      +0.855     -1.057         +1.722      +1.336     -0.451
-link2_data[14]  +2.066      +0.846     -1.065         +1.727      +1.331     -0.456
-link2_data[15]  +2.063      +0.849     -1.062         +1.725      +1.334     -0.453
-link2_frame     +2.063      +0.850     -1.062         +1.724      +1.335     -0.452
-link3_data[0]   +2.075      +0.837     -1.074         +1.724      +1.335     -0.452
-link3_data[1]   +2.068      +0.844     -1.067         +1.718      +1.341     -0.446
-link3_data[2]   +2.046      +0.865     -1.048         +1.711      +1.348     -0.439
-link3_data[3]   +2.073      +0.838     -1.073         +1.723      +1.336     -0.451
-link3_data[4]   +2.050      +0.861     -1.052         +1.712      +1.347     -0.440
-link3_data[5]   +2.050      +0.861     -1.052         +1.712      +1.347     -0.440
-link3_data[6]   +2.064      +0.847     -1.065         +1.720      +1.338     -0.449
-link3_data[7]   +2.071      +0.841     -1.071         +1.721      +1.338     -0.449
-link3_data[8]   +2.075      +0.836     -1.074         +1.724      +1.334     -0.453
-link3_data[9]   +2.046      +0.865     -1.048         +1.711      +1.348     -0.439
-link3_data[10]  +2.067      +0.844     -1.067         +1.722      +1.336     -0.450
-link3_data[11]  +2.073      +0.838     -1.073         +1.723      +1.336     -0.451
-link3_data[12]  +2.048      +0.863     -1.050         +1.711      +1.347     -0.440
-link3_data[13]  +2.062      +0.849     -1.062         +1.718      +1.341     -0.446
-link3_data[14]  +2.040      +0.870     -1.044         +1.710      +1.348     -0.439
-link3_data[15]  +2.059      +0.852     -1.060         +1.716      +1.343     -0.444
-link3_frame     +2.051      +0.860     -1.052         +1.713      +1.345     -0.442
+link0_data[0]   +2.026      +0.890     -1.022         +1.712      +1.348     -0.439
+link0_data[1]   +2.006      +0.908     -1.007         +1.706      +1.352     -0.435
+link0_data[2]   +2.030      +0.886     -1.025         +1.714      +1.345     -0.442
+link0_data[3]   +2.025      +0.890     -1.021         +1.712      +1.348     -0.439
+link0_data[4]   +2.018      +0.897     -1.016         +1.709      +1.350     -0.437
+link0_data[5]   +2.030      +0.885     -1.026         +1.714      +1.345     -0.442
+link0_data[6]   +2.029      +0.887     -1.025         +1.714      +1.346     -0.441
+link0_data[7]   +2.020      +0.895     -1.017         +1.710      +1.350     -0.437
+link0_data[8]   +2.029      +0.887     -1.026         +1.713      +1.347     -0.440
+link0_data[9]   +2.027      +0.888     -1.023         +1.712      +1.347     -0.440
+link0_data[10]  +2.022      +0.894     -1.019         +1.710      +1.349     -0.438
+link0_data[11]  +1.989      +0.924     -0.992         +1.699      +1.358     -0.429
+link0_data[12]  +1.985      +0.927     -0.989         +1.698      +1.359     -0.428
+link0_data[13]  +1.970      +0.942     -0.975         +1.692      +1.363     -0.423
+link0_data[14]  +2.030      +0.884     -1.027         +1.715      +1.344     -0.443
+link0_data[15]  +2.031      +0.883     -1.027         +1.716      +1.343     -0.443
+link0_frame     +2.026      +0.890     -1.022         +1.712      +1.348     -0.439
+link1_data[0]   +2.069      +0.842     -1.070         +1.726      +1.331     -0.456
+link1_data[1]   +2.071      +0.840     -1.072         +1.727      +1.331     -0.456
+link1_data[2]   +2.063      +0.848     -1.065         +1.724      +1.333     -0.454
+link1_data[3]   +2.048      +0.861     -1.053         +1.719      +1.338     -0.449
+link1_data[4]   +2.042      +0.867     -1.048         +1.717      +1.339     -0.448
+link1_data[5]   +2.070      +0.841     -1.071         +1.727      +1.332     -0.456
+link1_data[6]   +2.054      +0.856     -1.057         +1.721      +1.336     -0.450
+link1_data[7]   +2.055      +0.855     -1.057         +1.721      +1.336     -0.451
+link1_data[8]   +2.060      +0.850     -1.062         +1.723      +1.335     -0.452
+link1_data[9]   +2.047      +0.862     -1.052         +1.719      +1.337     -0.450
+link1_data[10]  +2.071      +0.840     -1.071         +1.727      +1.331     -0.456
+link1_data[11]  +2.073      +0.837     -1.075         +1.730      +1.328     -0.459
+link1_data[12]  +2.052      +0.858     -1.057         +1.723      +1.334     -0.453
+link1_data[13]  +2.076      +0.835     -1.077         +1.730      +1.328     -0.459
+link1_data[14]  +2.071      +0.840     -1.073         +1.729      +1.329     -0.458
+link1_data[15]  +2.071      +0.840     -1.073         +1.729      +1.328     -0.459
+link1_frame     +2.077      +0.835     -1.077         +1.729      +1.329     -0.458
+link2_data[0]   +2.021      +0.896     -1.016         +1.713      +1.347     -0.440
+link2_data[1]   +2.021      +0.896     -1.015         +1.713      +1.348     -0.439
+link2_data[2]   +2.017      +0.899     -1.011         +1.710      +1.349     -0.438
+link2_data[3]   +2.025      +0.892     -1.019         +1.713      +1.346     -0.440
+link2_data[4]   +2.020      +0.897     -1.015         +1.712      +1.348     -0.440
+link2_data[5]   +2.021      +0.897     -1.015         +1.712      +1.348     -0.439
+link2_data[6]   +1.992      +0.923     -0.990         +1.702      +1.356     -0.431
+link2_data[7]   +2.012      +0.905     -1.006         +1.709      +1.350     -0.436
+link2_data[8]   +2.006      +0.910     -1.003         +1.708      +1.351     -0.436
+link2_data[9]   +2.004      +0.911     -1.002         +1.706      +1.353     -0.434
+link2_data[10]  +2.014      +0.902     -1.010         +1.710      +1.349     -0.438
+link2_data[11]  +1.986      +0.928     -0.987         +1.700      +1.357     -0.430
+link2_data[12]  +2.018      +0.898     -1.013         +1.711      +1.348     -0.439
+link2_data[13]  +2.020      +0.897     -1.016         +1.713      +1.347     -0.440
+link2_data[14]  +2.019      +0.898     -1.015         +1.713      +1.347     -0.440
+link2_data[15]  +1.982      +0.933     -0.984         +1.700      +1.357     -0.430
+link2_frame     +2.021      +0.896     -1.016         +1.713      +1.347     -0.440
+link3_data[0]   +2.133      +0.772     -1.139         +1.747      +1.309     -0.478
+link3_data[1]   +2.128      +0.777     -1.134         +1.748      +1.308     -0.478
+link3_data[2]   +2.115      +0.790     -1.123         +1.743      +1.312     -0.475
+link3_data[3]   +2.120      +0.784     -1.129         +1.746      +1.309     -0.478
+link3_data[4]   +2.133      +0.773     -1.139         +1.750      +1.306     -0.481
+link3_data[5]   +2.087      +0.815     -1.102         +1.732      +1.322     -0.465
+link3_data[6]   +2.112      +0.792     -1.121         +1.741      +1.315     -0.472
+link3_data[7]   +2.125      +0.781     -1.132         +1.745      +1.311     -0.476
+link3_data[8]   +2.119      +0.786     -1.126         +1.744      +1.312     -0.475
+link3_data[9]   +2.129      +0.776     -1.136         +1.746      +1.311     -0.477
+link3_data[10]  +2.118      +0.787     -1.126         +1.744      +1.312     -0.475
+link3_data[11]  +2.104      +0.800     -1.113         +1.737      +1.318     -0.469
+link3_data[12]  +2.095      +0.808     -1.107         +1.734      +1.320     -0.467
+link3_data[13]  +2.092      +0.811     -1.104         +1.733      +1.321     -0.466
+link3_data[14]  +2.129      +0.776     -1.135         +1.746      +1.310     -0.476
+link3_data[15]  +2.124      +0.781     -1.132         +1.747      +1.309     -0.478
+link3_frame     +2.122      +0.783     -1.130         +1.744      +1.312     -0.475
 ==============  ==========  =========  =============  ==========  =========  =============

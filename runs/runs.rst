@@ -87,6 +87,13 @@ eco26      b6132d0   eco     +0.22      ..        ..         0.00      ..       
 eco27      b4ec554   eco     +0.22      ..        ..         0.00      ..        ..        0      ..
 signoff12  b6132d0   full    +0.218     ..        ..         0.00      +0.038    0         0      1,147,762
 release12  b4ec554   full    +0.218     ..        ..         0.00      +0.038    0         0      1,147,762
+eco28      ..        eco     -0.29      ..        ..         ..        ..        ..        0      ..
+eco29      a64b905   eco     +0.06      ..        ..         0.00      ..        ..        0      ..
+route14    0e5e525   route   -0.16      ..        ..         -0.27     ..        0         0      ..
+eco30      3dba4ff   eco     -0.21      ..        ..         -0.26     ..        ..        0      ..
+eco31      3dba4ff   eco     +0.18      ..        ..         0.00      ..        ..        0      ..
+eco32      3dba4ff   eco     +0.18      ..        ..         0.00      ..        ..        0      ..
+signoff13  3dba4ff   full    +0.182     ..        ..         0.00      +0.029    0         0      1,150,420
 =========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -222,7 +229,16 @@ Notes on the runs:
   place9).
 - signoff12 is one ``make signoff`` from a clean checkout of b6132d0,
   stopped after its second ECO round and continued with b4ec554, the
-  build of release 1.2: route13 is its routed database, eco25 to eco27 its
+  first build of release 1.2, which signoff13 replaced: route13 is its routed database, eco25 to eco27 its
   three ECO rounds (record signoff12). release12 is the release run of
   sign-off on its database from the project checkout (record signoff12,
   section 5).
+- eco28 and eco29 ran the first ECO round alone on route13, the routed
+  database of run signoff12, with 6 threads: eco28 with a rule that was
+  not committed, eco29 with that of a64b905 (record signoff13, section 2).
+  Their slack is the flow's report at sign-off's slow capacitance.
+- signoff13 is ``make signoff`` from a clean checkout of 0e5e525, whose
+  ECO rounds ran the flow of 3dba4ff, the build of release 1.2: route14
+  is its routed database, equal to route13, and eco30 to eco32 its three
+  ECO rounds (record signoff13). release13 is the release run of sign-off
+  on its database from the project checkout (record signoff13, section 5).
