@@ -94,6 +94,7 @@ eco30      3dba4ff   eco     -0.21      ..        ..         -0.26     ..       
 eco31      3dba4ff   eco     +0.18      ..        ..         0.00      ..        ..        0      ..
 eco32      3dba4ff   eco     +0.18      ..        ..         0.00      ..        ..        0      ..
 signoff13  3dba4ff   full    +0.182     ..        ..         0.00      +0.029    0         0      1,150,420
+release13  2878ad9   full    +0.182     ..        ..         0.00      +0.029    0         0      1,150,420
 =========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full

@@ -174,4 +174,12 @@ the extraction of the round that routes them.
 5 Release run
 =============
 
-RELEASE
+``signoff run signoff/prescott.toml --release -j 6`` on this database,
+from the project checkout of 3dba4ff with the locked limits beside it and
+runs/signoff.csv of this run, as committed in 2878ad9: ``SIGNOFF PASS
+prescott: 30 passed; not applicable: frozen, rebuilt, levels, faults``
+(run release13), lock 2 of 2 and record 16 of 16. It ran after the own
+checks, beside ``make views``, ``make check-views`` (every mode and corner
+within 2% or 10 ps, 752 figures a corner in func and 756 in shift),
+``make lane-table``, ``make sram-leads`` and ``make picture`` on the same
+database.
