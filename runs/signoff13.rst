@@ -92,7 +92,7 @@ buffer with several loads is not bypassed since.
 eco30 bypassed eleven delay buffers and four one-load repeaters, and the
 latest flip-flop came out 0.088 ns later than predicted. The latest
 flip-flops (up to 2.709 ns) are u_reader3's, on the register tree's
-band 1 copy: clkbuf_2_0_0_core_clk_regs drives clkbuf_2_0_1_..._band1
+band 1 copy: clkbuf_2_0_0_core_clk_regs drives ``clkbuf_2_0_1_..._band1``
 round the SRAM column, 0.51 ns from output to output. The earliest,
 2.147 ns, are behind u_reader2's prefetch entry gates.
 
