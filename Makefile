@@ -36,8 +36,10 @@ place_INPUTS     = flow/config.mk flow/netlist.tcl flow/scan_stitch.tcl flow/sca
 cts_INPUTS       = flow/config.mk flow/netlist.tcl flow/clock_common.tcl flow/clock_trunk.tcl flow/post_cts.tcl $(SDC)
 route_INPUTS     = flow/config.mk flow/global_route.tcl
 finish_INPUTS    = flow/config.mk flow/final_timing.tcl
-eco_INPUTS       = flow/config.mk flow/netlist.tcl flow/clock_common.tcl flow/eco.tcl flow/final_timing.tcl
-eco_setup_INPUTS = flow/config.mk flow/eco_setup.tcl flow/final_timing.tcl
+eco_INPUTS       = flow/config.mk flow/netlist.tcl flow/clock_common.tcl flow/eco_common.tcl flow/eco.tcl \
+                   flow/final_timing.tcl
+eco_setup_INPUTS = flow/config.mk flow/netlist.tcl flow/clock_common.tcl flow/eco_common.tcl flow/eco_setup.tcl \
+                   flow/final_timing.tcl
 
 $(STAMPS)/%.sum: FORCE
 	@mkdir -p $(@D)
@@ -80,11 +82,13 @@ $(RESULTS)/6_final.gds: $(RESULTS)/6_final.odb
 # in the extraction it read, so its prediction of the SRAM clock leads is
 # off (record eco10). The first round's database is therefore extracted
 # again, by the same step into a folder of its own, and a second round in
-# the variant eco2 chooses the SRAM clock buffers' cells on that extraction
-# and moves no feed. A third round in the variant eco3 times the second
-# round's database on its own extraction and resizes the slowest stage of
-# each path that is still short of setup (record signoff12). Sign-off and
-# the own checks judge the third round's database.
+# the variant eco2 chooses the SRAM clock buffers' cells on that extraction,
+# moving the feed only of a pin that no cell brings inside its window. A
+# third round in the variant eco3 times the second round's database on its
+# own extraction, sets the cells of the SRAM clock buffers whose leads still
+# lie outside, moving no feed, and resizes the slowest stage of each path
+# that is still short of setup (record signoff12). Sign-off and the own
+# checks judge the third round's database.
 ECO_RESULTS  = $(WORK_HOME)/results/ihp-sg13g2/prescott/eco
 ECO2_RESULTS = $(WORK_HOME)/results/ihp-sg13g2/prescott/eco2
 ECO_SPEF     = $(WORK_HOME)/routed_parasitics/parasitics

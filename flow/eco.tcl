@@ -23,19 +23,7 @@ set_propagated_clock [all_clocks]
 #  Sign-off parasitics
 # ----------------------------------------------------------------------------
 
-# A pin that is connected again loses its node in the parasitics, so the
-# extraction is read again once the netlist edits below are done.
-proc read_parasitics {} {
-    foreach corner {slow fast} {
-        set spef [lindex [glob -nocomplain $::env(ECO_SPEF)/*$corner*.spef] 0]
-        if {$spef eq ""} {
-            utl::error FLW 141 "no $corner parasitics in $::env(ECO_SPEF)"
-        }
-        read_spef -corner $corner $spef
-    }
-}
-
-source [file join [file dirname [info script]] clock_common.tcl]
+source [file join [file dirname [info script]] eco_common.tcl]
 read_parasitics
 set scan_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $scan_ports
@@ -48,10 +36,7 @@ unset_case_analysis $scan_ports
 #  Repair
 # ----------------------------------------------------------------------------
 
-set before {}
-foreach inst [$block getInsts] {
-    dict set before [$inst getName] [list [$inst getLocation] [[$inst getMaster] getName]]
-}
+set before [cell_snapshot]
 
 remove_fillers
 global_route -start_incremental
@@ -154,7 +139,10 @@ puts "ECO: $clock_moves register clock pins moved"
 # buffer's own delay, as timed on the extraction before any bypass. A delay
 # buffer lies beside its driver, so its whole delay is saved. A repeater's
 # wire stays and its driver drives that wire too, so only tree_share of
-# its delay is counted.
+# its delay is counted. A one-load tree buffer within beside_um of its
+# driver repeats no wire, and its whole delay counts too: the band copies
+# of the clock tree stage (post_cts.tcl) stack up to three of them at one
+# spot ahead of each band's subtree, as the delay buffers lie a stage apart.
 #
 # Both limits on tree buffers were measured on trials on the routed
 # database of run signoff12, timed on sign-off's extraction after the
@@ -173,6 +161,7 @@ set tail_bound   2.55
 set skew_bound   0.43
 set bypass_reach 800
 set tree_share   0.5
+set beside_um    100
 
 proc clock_latency {iterm} {
     return [expr {[arrival $iterm] - $::clock_origin}]
@@ -272,7 +261,9 @@ if {$eco_round == 1} {
             set delay [dict get $own_delay $buffer]
             if {![string match delaybuf_* [$buffer getName]]} {
                 if {[llength [loads_of [[$buffer findITerm X] getNet]]] != 1} continue
-                set delay [expr {$tree_share * $delay}]
+                if {[column_path_um [$driver getInst] $buffer] > $beside_um} {
+                    set delay [expr {$tree_share * $delay}]
+                }
             }
             set lowest [tcl::mathfunc::min {*}[lmap iterm [dict get $behind $buffer] { dict get $latency $iterm }]]
             if {$lowest - $delay < $floor} continue
@@ -309,46 +300,48 @@ if {$eco_round == 1} {
 #  SRAM clock leads
 # ----------------------------------------------------------------------------
 
-# Each SRAM clock pin must lead the mean of its flip-flops by 0.2 to 0.5 ns
-# at both corners. The fast lead is about 0.44 of the slow one, so both lie
-# inside only for a slow lead of about 0.455 to 0.5 ns. On the extracted
+# The fast lead is about 0.44 of the slow one, so both lie inside the
+# window only for a slow lead of about 0.455 to 0.5 ns. On the extracted
 # parasitics every cell of lead_cells is tried as the pin's own buffer, fed
 # from its own tree net, and the cell that leaves both leads furthest inside
-# the window is kept. For a pin that no cell brings inside, every tree net of
-# its clock with a free load whose driver lies within lead_reach um is tried
-# as well; the reach keeps the clock slew of the longer wire to the buffer
-# inside its limit. The length of that wire counts its way round the SRAM
-# column (clock_common.tcl): in run signoff8 the first round moved three
-# buffers onto a tree net in another band, taking the straight distance,
-# and their leads came out up to 0.29 ns short of the prediction. The wire from such a net to the buffer is not in the parasitics:
-# connected again to its own net, u_ram_channels3's B_CLK buffer lost 18 ps
-# at the slow corner and 12 ps at the fast one over 357 um, so a new feed's
-# leads are cut by lead_wire ns per um at each corner, and it must gain
+# the window is kept. For a pin that no cell brings inside, every tree net
+# of its clock with a free load and a pin within lead_reach um of the
+# buffer is tried as well; the reach keeps the clock slew of the wire to the
+# buffer inside its limit. The length counts its way round the SRAM column
+# (clock_common.tcl).
+#
+# A feed is tried without connecting the buffer to it, since a net whose
+# pins change loses its extracted wires in the timer, and with them the
+# arrivals of every flip-flop behind it. The buffer's input is taken to
+# arrive where the net's nearest pin does, on the extraction, plus
+# lead_wire ns per um of the wire from there to the buffer at each corner,
+# and the buffer's cells are timed on its present feed, shifted by the
+# difference. lead_wire is the loss measured on u_ram_channels3's B_CLK
+# buffer when it was connected again to its own net (18 ps at the slow
+# corner and 12 ps at the fast one over 357 um). A new feed must gain
 # lead_gain ns of margin over the old one.
-set lead_cells {sg13g2_buf_16 sg13g2_buf_8 sg13g2_buf_4 sg13g2_buf_2 sg13g2_buf_1 sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
+#
+# Once moved, the buffer is a pin that the extraction does not hold. The
+# extraction is read again at once, so that the other pins are judged on
+# the wires of both nets; the moved buffer is then timed at its new
+# driver's output, and its leads are cut by the wire from that driver to
+# its tap, which the pin keeps in later passes.
 set lead_reach 500
 set lead_wire  {0.050e-3 0.034e-3}
 set lead_gain  0.01
 
-# Margin of both leads inside the window, each lead less its own cut
-proc lead_margin {iterm registers cut} {
-    lassign [sram_leads $iterm $registers] late early
-    set late  [expr {$late - [lindex $cut 0]}]
-    set early [expr {$early - [lindex $cut 1]}]
-    return [list [expr {min($late - 0.2, 0.5 - $late, $early - 0.2, 0.5 - $early)}] $late $early]
-}
-
-# The best cell for the hang buffer on its present feed: {cell margin late early}
-proc best_cell {hang iterm registers cells {cut {0 0}}} {
+# The pin of a net nearest to a cell, round the column: {length late early},
+# the length in um and the pin's arrivals
+proc nearest_tap {net inst} {
     set best ""
-    foreach cell $cells {
-        $hang swapMaster [[ord::get_db] findMaster $cell]
-        lassign [lead_margin $iterm $registers $cut] margin late early
-        if {$best eq "" || $margin > [lindex $best 1]} {
-            set best [list $cell $margin $late $early]
-        }
+    foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal] && ![$iterm isOutputSignal]} continue
+        if {[$iterm getInst] eq $inst} continue
+        set length [column_path_um [$iterm getInst] $inst]
+        if {$best eq "" || $length < [lindex $best 0]} { set best [list $length $iterm] }
     }
-    return $best
+    lassign $best length iterm
+    return [list $length [arrival $iterm] [early_arrival $iterm]]
 }
 
 # A pin's lead also moves when another pin's buffer leaves or joins its
@@ -358,63 +351,54 @@ proc best_cell {hang iterm registers cells {cut {0 0}}} {
 # 0.007 ns outside the window, where the second round could not move it.
 # The first round therefore makes its choice over all pins again until a
 # pass moves no feed, in at most lead_passes passes, and its last pass
-# moves none. The cut of a moved feed stays with its pin in later passes.
-# The second round makes two passes: the first moves the feed of a pin that
-# no cell brings inside, and the second moves none.
+# moves none. The second round makes two passes: the first moves the feed
+# of a pin that no cell brings inside, and the second moves none.
 set lead_passes 3
 set ::lead_cuts {}
 
 # One pass over the SRAM clock pins; returns the number of feeds moved
 proc lead_pass {moves} {
-    global lead_cells lead_reach lead_wire lead_gain
+    global lead_reach lead_wire lead_gain
     set moved 0
-    foreach inst [[ord::get_db_block] getInsts] {
-        if {[[$inst getMaster] getName] ne $::sram_master} continue
-        regexp {([0-9])\.u_sram$} [$inst getName] -> link
-        foreach {pin port patterns} [list \
-            A_CLK lclk$link {A_ADDR* A_DIN* A_MEN A_WEN} \
-            B_CLK core_clk  {B_ADDR* B_MEN B_REN B_DOUT*}] {
-            set iterm [$inst findITerm $pin]
-            set hang [[driver_of [$iterm getNet]] getInst]
-            set original [[$hang getMaster] getName]
-            if {[lsearch -exact $lead_cells $original] < 0} continue
-            set registers [register_clocks $inst $patterns]
-            set input [$hang findITerm A]
-            set feed [$input getNet]
-            set kept_cut [expr {[dict exists $::lead_cuts [$hang getName]] ? [dict get $::lead_cuts [$hang getName]] : {0 0}}]
+    foreach entry [sram_clock_pins] {
+        lassign $entry inst pin port iterm hang registers
+        set original [[$hang getMaster] getName]
+        set input [$hang findITerm A]
+        set feed [$input getNet]
+        set kept_cut [expr {[dict exists $::lead_cuts [$hang getName]] ? [dict get $::lead_cuts [$hang getName]] : {0 0}}]
 
-            set best [concat $feed [best_cell $hang $iterm $registers $lead_cells $kept_cut] [list $kept_cut]]
-            set kept [lindex $best 2]
-            set trials [expr {$kept < 0 && $moves ? [buffer_tree $port] : {}}]
-            foreach net $trials {
-                if {$net eq $feed || [llength [loads_of $net]] >= 8} continue
-                set length [column_path_um [[driver_of $net] getInst] $hang]
-                if {$length > $lead_reach} continue
-                $input disconnect
-                $input connect $net
-                set cut [lmap per_um $lead_wire { expr {$per_um * $length} }]
-                set trial [best_cell $hang $iterm $registers $lead_cells $cut]
-                if {[lindex $trial 1] > [lindex $best 2] && [lindex $trial 1] > $kept + $lead_gain} {
-                    set best [concat $net $trial [list $cut]]
-                }
+        set best [concat $feed [best_cell $hang $iterm $registers $::lead_cells $kept_cut] [list $kept_cut]]
+        set kept [lindex $best 2]
+        set trials [expr {$kept < 0 && $moves ? [buffer_tree $port] : {}}]
+        set here_late  [arrival $input]
+        set here_early [early_arrival $input]
+        foreach net $trials {
+            if {$net eq $feed || [llength [loads_of $net]] >= 8} continue
+            lassign [nearest_tap $net $hang] length tap_late tap_early
+            if {$length > $lead_reach} continue
+            set cut [list [expr {$tap_late - $here_late + [lindex $lead_wire 0] * $length}] \
+                          [expr {($tap_early - $here_early) * $::early_scale + [lindex $lead_wire 1] * $length}]]
+            set trial [best_cell $hang $iterm $registers $::lead_cells $cut]
+            if {[lindex $trial 1] > [lindex $best 2] && [lindex $trial 1] > $kept + $lead_gain} {
+                set driver [driver_of $net]
+                set net_cut [list [expr {$tap_late - [arrival $driver] + [lindex $lead_wire 0] * $length}] \
+                                  [expr {($tap_early - [early_arrival $driver]) * $::early_scale + [lindex $lead_wire 1] * $length}]]
+                set best [concat $net $trial [list $net_cut]]
             }
-            lassign $best net cell margin late early cut
-            if {[llength $trials] > 0} {
-                $input disconnect
-                $input connect $feed
-            }
-            if {$net ne $feed} {
-                rewire $input $net
-                dict set ::lead_cuts [$hang getName] $cut
-                incr moved
-            }
-            $hang swapMaster [[ord::get_db] findMaster $cell]
-            puts [format "ECO: %s/%s leads by %.3f and %.3f ns with %s on %s, was %s on %s" [$inst getName] $pin \
-                $late $early $cell [$net getName] $original [$feed getName]]
-            if {$margin < 0} {
-                puts [format "ECO: %s/%s stays %.3f ns outside the window%s" [$inst getName] $pin [expr {-$margin}] \
-                    [expr {$moves ? "" : " on its feed, which this pass does not move"}]]
-            }
+        }
+        lassign $best net cell margin late early cut
+        $hang swapMaster [[ord::get_db] findMaster $cell]
+        if {$net ne $feed} {
+            rewire $input $net
+            dict set ::lead_cuts [$hang getName] $cut
+            read_parasitics
+            incr moved
+        }
+        puts [format "ECO: %s/%s leads by %.3f and %.3f ns with %s on %s, was %s on %s" [$inst getName] $pin \
+            $late $early $cell [$net getName] $original [$feed getName]]
+        if {$margin < 0} {
+            puts [format "ECO: %s/%s stays %.3f ns outside the window%s" [$inst getName] $pin [expr {-$margin}] \
+                [expr {$moves ? "" : " on its feed, which this pass does not move"}]]
         }
     }
     return $moved
@@ -443,16 +427,6 @@ for {set pass 1} {$pass <= $passes} {incr pass} {
 # its loads nearer to it, and the far half moves behind a buf_8 halfway to
 # them. scan_en and test_mode stay free, as sign-off judges slew on their
 # trees too.
-proc stronger {master} {
-    if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} { return "" }
-    foreach next {2 4 8 16} {
-        if {$next <= $size} continue
-        set candidate [[ord::get_db] findMaster ${base}_$next]
-        if {$candidate ne "NULL"} { return $candidate }
-    }
-    return ""
-}
-
 proc slew_drivers {} {
     with_output_to_variable report { report_check_types -max_slew -violators }
     set drivers {}
@@ -545,54 +519,4 @@ report_worst_slack -max
 report_worst_slack -min
 unset_case_analysis $scan_ports
 
-# Unchanged cells are locked, so that only new and resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [lindex [dict get $before $name] 1] eq [[$inst getMaster] getName]
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
-        lappend locked $inst
-    }
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-# Nets on new, resized or moved cells lose their wires and are routed again.
-set touched {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $before $name] && [dict get $before $name] eq [list [$inst getLocation] [[$inst getMaster] getName]]} {
-        continue
-    }
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-}
-foreach net [dict values $::rewired] { dict set touched [$net getName] $net }
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "ECO: [dict size $touched] nets routed again"
-
-global_route -end_incremental
-
-# ----------------------------------------------------------------------------
-#  Routing and fill
-# ----------------------------------------------------------------------------
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 40 -verbose 1]
-detailed_route {*}$route_args
-if {[repair_antennas]} {
-    detailed_route {*}$route_args
-}
-check_antennas
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+route_changes $before $::rewired

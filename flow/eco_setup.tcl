@@ -4,10 +4,12 @@
 
 # The third ECO round. It runs on the second round's database and times it
 # on sign-off's extraction of that database alone, so that no net is timed
-# on an estimate. On each path below the setup margin, the stage with the
-# largest delay gets the next stronger cell of its kind, and the paths are
-# timed again, until none is left below the margin or no stage can grow.
-# Only the resized cells are legalized and their nets routed again.
+# on an estimate. An SRAM clock pin whose leads lie outside their window
+# gets the cell of its own buffer that brings them furthest inside, on its
+# present feed. Then, on each path below the setup margin, the stage with
+# the largest delay gets the next stronger cell of its kind, and the paths
+# are timed again, until none is left below the margin or no stage can
+# grow. Only the resized cells are legalized and their nets routed again.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_final.odb 6_final.sdc
 puts "ECO: setup round"
@@ -15,36 +17,57 @@ puts "ECO: setup round"
 set block [ord::get_db_block]
 set_propagated_clock [all_clocks]
 
-foreach corner {slow fast} {
-    set spef [lindex [glob -nocomplain $::env(ECO_SPEF)/*$corner*.spef] 0]
-    if {$spef eq ""} {
-        utl::error FLW 145 "no $corner parasitics in $::env(ECO_SPEF)"
-    }
-    read_spef -corner $corner $spef
+source [file join [file dirname [info script]] eco_common.tcl]
+read_parasitics
+
+# ----------------------------------------------------------------------------
+#  SRAM clock leads
+# ----------------------------------------------------------------------------
+
+set before [cell_snapshot]
+
+# The second round chooses the SRAM clock buffers' cells on the extraction
+# of the first round's database, and moves some feeds; in run signoff13 its
+# choices came out up to 0.057 ns (slow) and 0.031 ns (fast) below its
+# prediction on the extraction of its own routes, and 7 of the 32 lead checks
+# lay outside. Here the cells are chosen on that extraction, and no feed
+# moves, so that only the resized buffers and their two nets change. A pin
+# inside its window keeps its cell.
+set trimmed 0
+set pins [sram_clock_pins]
+foreach entry $pins {
+    lassign $entry inst pin port iterm hang registers
+    set original [[$hang getMaster] getName]
+    dict set originals $iterm $original
+    if {[lindex [lead_margin $iterm $registers {0 0}] 0] >= 0} continue
+    set cell [lindex [best_cell $hang $iterm $registers $::lead_cells] 0]
+    $hang swapMaster [[ord::get_db] findMaster $cell]
+    if {$cell ne $original} { incr trimmed }
 }
+foreach entry $pins {
+    lassign $entry inst pin port iterm hang registers
+    set feed [[[$hang findITerm A] getNet] getName]
+    lassign [lead_margin $iterm $registers {0 0}] margin late early
+    puts [format "ECO: %s/%s leads by %.3f and %.3f ns with %s on %s, was %s on %s" [$inst getName] $pin \
+        $late $early [[$hang getMaster] getName] $feed [dict get $originals $iterm] $feed]
+    if {$margin < 0} {
+        puts [format "ECO: %s/%s stays %.3f ns outside the window" [$inst getName] $pin [expr {-$margin}]]
+    }
+}
+puts "ECO: $trimmed SRAM clock buffers resized"
+
+# ----------------------------------------------------------------------------
+#  Resizing
+# ----------------------------------------------------------------------------
 
 set scan_ports [get_ports {scan_en test_mode}]
 set_case_analysis 0 $scan_ports
 report_worst_slack -max
 report_worst_slack -min
 
-# ----------------------------------------------------------------------------
-#  Resizing
-# ----------------------------------------------------------------------------
-
 set setup_margin 0.1
 set hold_margin  0.03
 set max_swaps    40
-
-proc stronger {master} {
-    if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} { return "" }
-    foreach next {2 4 8 16} {
-        if {$next <= $size} continue
-        set candidate [[ord::get_db] findMaster ${base}_$next]
-        if {$candidate ne "NULL"} { return $candidate }
-    }
-    return ""
-}
 
 # Stage of a path with the largest delay whose cell has a stronger size: the
 # delay from the cell's input on the path to the next cell's input
@@ -110,41 +133,4 @@ unset_case_analysis $scan_ports
 remove_fillers
 global_route -start_incremental
 
-# Unchanged cells are locked, so that only the resized cells move.
-set locked {}
-foreach inst [$block getInsts] {
-    if {[dict exists $resized [$inst getName]] || [$inst getPlacementStatus] ne "PLACED"} continue
-    $inst setPlacementStatus LOCKED
-    lappend locked $inst
-}
-detailed_placement
-foreach inst $locked {
-    $inst setPlacementStatus PLACED
-}
-
-set touched {}
-foreach inst [dict values $resized] {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && ![$net isSpecial]} { dict set touched [$net getName] $net }
-    }
-}
-foreach net [dict values $touched] {
-    if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
-}
-puts "ECO: [dict size $touched] nets routed again"
-
-global_route -end_incremental
-
-set route_args [list -output_drc $::env(REPORTS_DIR)/6_0_eco_drc.rpt -droute_end_iter 40 -verbose 1]
-detailed_route {*}$route_args
-if {[repair_antennas]} {
-    detailed_route {*}$route_args
-}
-check_antennas
-
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement
-
-write_db $::env(RESULTS_DIR)/6_1_fill.odb
+route_changes $before {}

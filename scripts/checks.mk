@@ -83,13 +83,14 @@ ROUNDS   := $(WORK_HOME)/results/ihp-sg13g2/prescott
 
 sram-leads: $(FINAL_DB).gds
 	mkdir -p $(CHECKS)/leads
-	for round in eco eco2; do for corner in slow fast; do \
+	for round in eco eco2 eco3; do for corner in slow fast; do \
 	    CORNER=$$corner TIMING_ODB=$(ROUNDS)/$$round/6_final.odb $(CHECK_OPENROAD) scripts/clock_report.tcl \
 	        > $(CHECKS)/leads/leads_$${round}_$$corner.log 2>&1; \
 	    grep -Eq '^clock_report: (PASS|FAIL)' $(CHECKS)/leads/leads_$${round}_$$corner.log || exit 1; \
 	done; done
 	python3 scripts/sram_leads.py $(LEAD_RUN) $(WORK_HOME)/logs/ihp-sg13g2/prescott/eco/6_0_eco.log \
-	    $(WORK_HOME)/logs/ihp-sg13g2/prescott/eco2/6_0_eco.log $(CHECKS)/leads > $(CHECKS)/sram_leads.rst
+	    $(WORK_HOME)/logs/ihp-sg13g2/prescott/eco2/6_0_eco.log $(WORK_HOME)/logs/ihp-sg13g2/prescott/eco3/6_0_eco.log \
+	    $(CHECKS)/leads > $(CHECKS)/sram_leads.rst
 	cp $(CHECKS)/sram_leads.rst runs/sram_leads.rst
 
 # The SRAM's read clock comes late, so its offset must fail.
