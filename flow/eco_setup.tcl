@@ -20,6 +20,10 @@ set_propagated_clock [all_clocks]
 source [file join [file dirname [info script]] eco_common.tcl]
 read_parasitics
 
+# Arrivals are read only once the timer has run: a pin's arrival read
+# before the first full timing update crashes OpenSTA.
+report_worst_slack -max
+
 # ----------------------------------------------------------------------------
 #  SRAM clock leads
 # ----------------------------------------------------------------------------
