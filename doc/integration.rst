@@ -16,10 +16,10 @@ ports and registers are specified in the interface specification, and its
 floorplan, clocks and budgets in the Prescott-CSE specification.
 
 These notes go with release 1.2 of the block, whose layout is that of run
-signoff13 (record signoff13). The figures below are from that run unless
-another run is named. Release 1.2 is not signed off: its core_clk
-insertion and 7 of its 32 SRAM clock lead checks miss the block's own
-targets (section 3), while sign-off passes.
+signoff14 (record signoff14). The figures below are from that run unless
+another run is named. Release 1.2 is not signed off: 4 of its 32 SRAM
+clock lead checks miss the block's own targets (section 3), while
+sign-off passes.
 
 1 Views
 =======
@@ -27,7 +27,7 @@ targets (section 3), while sign-off passes.
 The views are built from the final routed database with ``make views`` and
 are written to build/orfs/views, or to the folder named by VIEWS. They are
 handed over and not committed. Up to four sessions of one thread run side by
-side, and a build took a few minutes in run signoff13. The files are listed
+side, and a build took a few minutes in run signoff14. The files are listed
 below.
 
 ==========================  ===================================================
@@ -157,28 +157,27 @@ In the shift mode the tester drives all six clock pins at 25 MHz. The block
 contains its own clock trees, and their insertion delays are part of its
 Liberty models. The table below gives the insertion delay of each clock from
 its pin to the flip-flops, late latency at the slow and fast corners on the
-release layout (run signoff13), on the extraction at sign-off's capacitance
+release layout (run signoff14), on the extraction at sign-off's capacitance
 factor of each corner (1.12 times the nominal at the slow corner, 0.88
 times at the fast one), so that the chip's tree can balance to it.
 
 =========  ====================  ====================
 Clock      Slow corner (ns)      Fast corner (ns)
 =========  ====================  ====================
-core_clk   2.147 to 2.721        0.934 to 1.238
-lclk0      1.170 to 1.270        0.497 to 0.536
+core_clk   2.148 to 2.639        0.934 to 1.240
+lclk0      1.170 to 1.242        0.499 to 0.528
 lclk1      1.160 to 1.300        0.485 to 0.547
-lclk2      1.149 to 1.362        0.491 to 0.575
-lclk3      1.181 to 1.302        0.502 to 0.547
-reg_clk    1.099 to 1.227        0.454 to 0.525
+lclk2      1.159 to 1.348        0.495 to 0.570
+lclk3      1.178 to 1.298        0.501 to 0.546
+reg_clk    1.100 to 1.232        0.454 to 0.527
 =========  ====================  ====================
 
 Each SRAM clock pin leads the mean of the flip-flops at its pins by 0.2 to
-0.5 ns, so that the SRAM inputs keep their hold margin. In run signoff13,
-14 pins do so at the slow corner and 11 at the fast one: A_CLK of
-u_ram_time1 leads by 0.500 ns at the slow corner, just over, B_CLK of
-u_ram_time3 by 0.186 ns at the slow corner and 0.022 ns at the fast one,
-and the B_CLK pins of u_ram_channels0, u_ram_channels3, u_ram_time1 and
-u_ram_time2 by 0.152 to 0.196 ns at the fast corner (record signoff13).
+0.5 ns, so that the SRAM inputs keep their hold margin. In run signoff14,
+14 pins do so at each corner: at the slow corner B_CLK of u_ram_channels3
+and u_ram_time2 lead by 0.505 and 0.514 ns, and at the fast corner B_CLK
+of u_ram_time0 and u_ram_time3 by 0.199 and 0.194 ns (record signoff14,
+and the SRAM clock lead table of that run).
 Sign-off's hold check passes at every SRAM pin at every corner.
 The leads are inside the block and need nothing from the chip.
 
@@ -282,8 +281,8 @@ Metal5 only.
 The block's static IR drop is at most 3% per rail, measured from its
 TopMetal1 pins to the cells. This is the block's share of the chip's budget.
 The drop of the chip's grid up to the block's pins adds to it and must fit in
-the rest of the chip's budget. In run signoff13 the block drew 32.27 mW in
-the bench's sustained workload (19.66 mW of it in the clock network) and
+the rest of the chip's budget. In run signoff14 the block drew 32.21 mW in
+the bench's sustained workload (19.60 mW of it in the clock network) and
 dropped 1.22 mV, 0.10% of the supply, from its pins.
 
 9 Scan access
@@ -292,7 +291,7 @@ dropped 1.22 mV, 0.10% of the supply, from its pins.
 The block has 13 scan chains on scan_in[12:0] and scan_out[12:0], each
 within one clock domain, so no chain needs a lockup latch. The chains are
 listed in the table below, with the lengths that the scan check read from
-the release layout (run signoff13).
+the release layout (run signoff14).
 
 =========  ===========  ================  ==============================
 Chains     Clock        Flip-flops each   Ports
@@ -360,7 +359,7 @@ clock and be stitched into the scan chain of that clock, and the scan check
 then counts it as a scan register. The own checks count the spares by type,
 check their ties, supply pins, free outputs and dont_touch, and measure
 the worst distance from a standard cell to a cluster, which is to be about
-100 um (limit 110 um; 106.9 um on the final database of run signoff13).
+100 um (limit 110 um; 106.9 um on the final database of run signoff14).
 
 11 Not checked
 ==============

@@ -617,11 +617,11 @@ flip-flops spread far then brings them last. After routing, the first ECO
 round takes the buffers on the path of the latest core_clk flip-flop from
 the port down and bypasses the first that can go, while the latest is
 predicted after 2.55 ns at the slow corner on sign-off's extraction. A
-delay buffer can go, and a tree buffer only where it repeats a wire to one
-load, when its driver keeps at most eight loads within 800 um and no
-flip-flop behind it falls below 2.12 ns. A delay buffer's bypass saves its
-delay, and a repeater's about half of it, since its wire stays (record
-signoff13).
+delay buffer can go, and a tree buffer only where it drives one load,
+when its driver keeps at most eight loads within 800 um and no flip-flop
+behind it falls below 2.12 ns. A delay buffer's bypass saves its delay, as
+does that of a one-load buffer within 100 um of its driver, and a
+repeater's about half of it, since its wire stays (record signoff13).
 
 A placed trunk down the west side of the logic region, with a branch into
 each pair channel, was tried first (run route1). The tree builder then left
@@ -644,12 +644,19 @@ write-side flip-flops on lclkN. The offset is reported separately from skew.
 After routing, the first ECO round chooses each pin's buffer cell, and a
 new feed where no cell gives both leads, on sign-off's extraction; it
 repeats the choice over all pins until a pass moves no feed, since a
-buffer that leaves a net speeds up the others on it. The second round,
-on the extraction of the first round's result, chooses the cells again,
-and moves the feed of a pin only where no cell gives both leads. A third
-round, on the extraction of the second round's result, gives the slowest
-stage of each path still short of 0.1 ns of setup the next stronger cell
-of its kind, since the first two rounds' repairs time new nets on estimates.
+buffer that leaves a net speeds up the others on it. A feed is judged
+without connecting the buffer to it, from the arrival of the feed's pin
+nearest to the buffer plus the wire between them, since a net whose pins
+change loses its extracted wires in the timer. The second round, on the
+extraction of the first round's result, chooses the cells again, and
+moves the feed of a pin only where no cell gives both leads. A net whose
+pins change is routed again as a whole, so a moved feed's leads, and
+those of the other pins on its net, can come out some 0.2 ns off (record
+signoff14). A third round, on the extraction of the second round's
+result, chooses the cell of each pin still outside the window, moving no
+feed, and gives the slowest stage of each path still short of 0.1 ns of
+setup the next stronger cell of its kind, since the first two rounds'
+repairs time new nets on estimates.
 
 Each lclkN is a small tree from its west pin. One branch clocks the fenced
 capture group and another reaches A_CLK of both SRAMs and the write-side

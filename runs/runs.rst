@@ -95,6 +95,11 @@ eco31      3dba4ff   eco     +0.18      ..        ..         0.00      ..       
 eco32      3dba4ff   eco     +0.18      ..        ..         0.00      ..        ..        0      ..
 signoff13  3dba4ff   full    +0.182     ..        ..         0.00      +0.029    0         0      1,150,420
 release13  2878ad9   full    +0.182     ..        ..         0.00      +0.029    0         0      1,150,420
+route15    0800c5c   route   -0.16      ..        ..         -0.27     ..        0         0      ..
+eco33      11a407b   eco     -0.21      ..        ..         -0.21     ..        ..        0      ..
+eco34      11a407b   eco     +0.22      ..        ..         0.00      ..        ..        0      ..
+eco35      b94cebd   eco     +0.22      ..        ..         0.00      ..        ..        0      ..
+signoff14  b94cebd   full    +0.220     ..        ..         0.00      +0.033    0         0      1,150,389
 =========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -243,3 +248,8 @@ Notes on the runs:
   is its routed database, equal to route13, and eco30 to eco32 its three
   ECO rounds (record signoff13). release13 is the release run of sign-off
   on its database from the project checkout (record signoff13, section 5).
+- signoff14 is ``make signoff`` from a clean checkout of 0800c5c, whose
+  ECO rounds ran the flow of 11a407b (rounds 1 and 2) and b94cebd (round
+  3), the build of release 1.2 that replaced signoff13: route15 is its
+  routed database, equal to route14, and eco33 to eco35 its three ECO
+  rounds (record signoff14).
