@@ -100,6 +100,7 @@ eco33      11a407b   eco     -0.21      ..        ..         -0.21     ..       
 eco34      11a407b   eco     +0.22      ..        ..         0.00      ..        ..        0      ..
 eco35      b94cebd   eco     +0.22      ..        ..         0.00      ..        ..        0      ..
 signoff14  b94cebd   full    +0.220     ..        ..         0.00      +0.033    0         0      1,150,389
+release14  e049473   full    +0.220     ..        ..         0.00      +0.033    0         0      1,150,389
 =========  ========  ======  =========  ========  =========  ========  ========  ========  =====  ===========
 
 Runs route1 and route2 are timed with the flow's parasitics, and the full
@@ -252,4 +253,5 @@ Notes on the runs:
   ECO rounds ran the flow of 11a407b (rounds 1 and 2) and b94cebd (round
   3), the build of release 1.2 that replaced signoff13: route15 is its
   routed database, equal to route14, and eco33 to eco35 its three ECO
-  rounds (record signoff14).
+  rounds (record signoff14). release14 is the release run of sign-off on
+  its database from the project checkout (record signoff14, section 7).

@@ -41,8 +41,9 @@ ECO round 2         02:41        3 feeds moved in its first pass;
                                  final report +0.22 ns
 ECO round 3         03:05        3 SRAM clock buffers resized, no
                                  other cell; +0.22 ns
-Sign-off            04:01       SIGNOFF PASS, 28 passed
-Own checks          04:12      clock report failed, the rest passed
+Sign-off            04:01        SIGNOFF PASS, 28 passed
+Own checks          04:12        clock report failed, the rest
+                                 passed
 ==================  ===========  ====================================
 
 2 SRAM clock leads
@@ -181,3 +182,14 @@ reg_clk    1.100 to 1.232      0.454 to 0.527      ..
 ``make sram-leads`` and ``make picture`` ran in the clone on the third
 round's database while sign-off ran, with 4 threads, and the lane table
 read sign-off's parasitics once that step had written them.
+
+7 Release run
+=============
+
+``signoff run signoff/prescott.toml --release -j 6`` on this database,
+from the project checkout with the locked limits beside it and
+runs/signoff.csv of this run, as committed in e049473, from 04:12 to
+04:41: ``SIGNOFF PASS prescott: 30 passed; not applicable: frozen,
+rebuilt, levels, faults`` (run release14), lock 2 of 2 and record 16 of
+16. A run of ``.ci/run`` on a clean clone of e049473 with an empty HOME
+ran beside it.
